@@ -1,0 +1,226 @@
+Saimaa-DEMOD plan
+=================
+
+Saimaa-DEMOD is one of sixteen identical slices of the payload processor, one
+for each uplink beam. It splits each hop's sub-band into eight user channels,
+detects the 8-ary FSK tones of every channel, turns them into rank-based bit
+metrics, deinterleaves them a frame at a time and decodes each frame with a
+rate-1/2, K=7 Viterbi decoder. It is built flat in ASAP7 as one level,
+``saimaa_demod``. The ports, packet formats and arithmetic are in the interface
+note; this note covers the units, their rates, the memories, the clocks and
+resets, the floorplan and the budgets.
+
+Units
+-----
+
+All rates are in ``core_clk`` cycles. Two complex samples a cycle is one FSK
+symbol every 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - rate
+   * - ``ingress_fifo``
+     - ``fe_clk`` to ``core_clk`` FIFO of 16 x 33 bits in flops, Gray pointers
+       through synchronizers, reset request and acknowledge
+     - one word a cycle on each side
+   * - ``hop_control``
+     - parses header words, counts the 512 data words of a hop, inserts the
+       flush block, holds the 64 pending frequency words and the hop's
+       snapshot of its sub-band's eight words, raises status requests and
+       counter events
+     - one word a cycle
+   * - ``polyphase_filter``
+     - 8-branch, 4-tap polyphase filter, history cleared at each hop
+     - 8 branch outputs every 4 cycles
+   * - ``bank_fft``
+     - 8-point DIF FFT, fixed scaling
+     - one transform every 4 cycles
+   * - ``mixer``
+     - per-channel NCO and complex multiply, two lanes
+     - one sample a lane a cycle
+   * - ``corner_turn``
+     - a ping and a pong 64x28 SRAM on each lane; collects two symbols of four
+       channels, reads them out a channel at a time
+     - one write and one read a lane a cycle
+   * - ``tone_fft``
+     - 8-point DIF FFT with overflow-driven stage scaling, stages registered
+     - one symbol every 4 cycles
+   * - ``tone_energy``
+     - I^2 + Q^2 of the eight tones
+     - 8 energies every 4 cycles
+   * - ``rank_sorter``
+     - ranks and three 4-bit metrics
+     - 3 metrics every 4 cycles
+   * - ``deinterleaver``
+     - packer, frame pointers, write queue, 8 x 256x64 SRAM banks, ready
+       queue, overrun rule, shuffled reads
+     - two metrics a cycle to the decoder
+   * - ``viterbi``
+     - branch metrics, 64 ACS units (``acs_array``), survivors in 2 x 128x64
+       SRAM, traceback
+     - one trellis step a cycle
+   * - ``egress``
+     - two-frame buffer, status counters and packets, output register with
+       skid buffer
+     - one word a cycle
+
+Every unit runs on ``core_clk`` except the write side of ``ingress_fifo``.
+Register groups are clocked through ``clock_gate`` (the kit ICG, test enable
+on ``scan_en``). SRAMs sit behind ``sram_64x28``, ``sram_256x64`` and
+``sram_128x64``; signals that cross clock domains go through ``synchronizer``.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every unit has ``clk`` (``core_clk``), ``rst`` (the distributed synchronous
+reset, active high) and ``scan_en``. A ``*_valid`` signal qualifies its group
+in that cycle, and the fields named with it are don't-care otherwise. Buses of
+eight values pack element k at bits ``[W*k + W-1 : W*k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+   * - ingress FIFO to hop control
+     - ``fifo_valid``, ``fifo_hdr``, ``fifo_data[31:0]``, ``fifo_ready``
+       (a word is popped where valid and ready are both high)
+   * - hop control to filter
+     - ``smp_valid``, ``smp_start`` (first data word of a hop),
+       ``smp_data[31:0]`` (zero for the four flush words),
+       ``smp_subband[2:0]``, ``smp_epoch[3:0]`` (both held for the hop)
+   * - hop control to mixer
+     - ``hop_freq[95:0]``: the frequency words of the last parsed hop
+       header's sub-band, kept-bin index i at ``[12i+11:12i]``, taken from the
+       pending words when the header is parsed
+   * - hop control to egress
+     - ``stat_req_valid``, ``stat_req_tag[15:0]``, ``hop_number[15:0]``,
+       events ``ev_hop_cut``, ``ev_word_dropped``, ``ev_config_write``
+   * - filter to bank FFT
+     - ``fil_valid`` (one cycle a block), ``fil_start`` (block 0 of a hop),
+       ``fil_subband``, ``fil_epoch``, ``fil_i[95:0]``, ``fil_q[95:0]``
+       (branch j, signed 12 bits)
+   * - bank FFT to mixer
+     - ``bfft_valid``, ``bfft_start``, ``bfft_subband``, ``bfft_epoch``,
+       ``bfft_i[111:0]``, ``bfft_q[111:0]`` (bin k, signed 14 bits)
+   * - mixer to corner turn
+     - per lane (``a``, ``b``): ``mix_<lane>_valid``, ``mix_<lane>_i[13:0]``,
+       ``mix_<lane>_q[13:0]``; shared: ``mix_slot[1:0]`` (channel slot in the
+       lane), ``mix_block[7:0]`` (block m in the hop), ``mix_start`` (first
+       sample of block 0), ``mix_subband``, ``mix_epoch``
+   * - corner turn to tone FFT
+     - per lane: ``ct_<lane>_valid``, ``ct_<lane>_i``, ``ct_<lane>_q``,
+       ``ct_<lane>_channel[5:0]``, ``ct_<lane>_symbol[3:0]``,
+       ``ct_<lane>_sample[2:0]``, ``ct_<lane>_epoch[3:0]``
+   * - tone FFT to tone energy
+     - ``tfft_valid``, ``tfft_re[127:0]``, ``tfft_im[127:0]`` (tone q, signed
+       16 bits), ``tfft_channel``, ``tfft_symbol``, ``tfft_epoch``
+   * - tone energy to rank sorter
+     - ``en_valid``, ``en_energy[231:0]`` (tone q, unsigned 29 bits),
+       ``en_channel``, ``en_symbol``, ``en_epoch``
+   * - rank sorter to deinterleaver
+     - ``met_valid``, ``met_value[11:0]`` (M_2 at ``[3:0]``, M_1 at ``[7:4]``,
+       M_0 at ``[11:8]``), ``met_channel``, ``met_symbol``, ``met_epoch``
+   * - deinterleaver to decoder
+     - ``vit_valid``, ``vit_first``, ``vit_last``, ``vit_metric0[3:0]``
+       (input 2s), ``vit_metric1[3:0]`` (input 2s + 1), ``vit_channel[5:0]``
+       (with ``vit_first``), ``vit_drop`` (with ``vit_last``: suppress this
+       frame); ``vit_accept`` back (a frame may start); 128 pairs on
+       consecutive cycles once started
+   * - deinterleaver to egress
+     - event ``ev_overrun``
+   * - decoder to egress
+     - ``frm_valid``, ``frm_channel[5:0]``, ``frm_bits[121:0]`` (d[i] at bit
+       i); ``frm_credit[1:0]`` back (free frame slots); the decoder starts a
+       frame only when the frames it holds are fewer than the credit, so a
+       frame is never refused
+
+The frame pointers are aligned at a channel's first metric of a hop, so a hop
+that gives a channel no complete two-symbol block leaves its pointers as they
+were.
+
+Lanes. Lane A carries kept-bin indices 0 to 3 and lane B indices 4 to B-1.
+Within a block the mixer sends slot k of both lanes in the k-th cycle of the
+block. The corner turn writes sample ``(m-1) mod 16`` of slot k at address
+``{k, (m-1) mod 16}`` of the buffer of two-symbol block ``(m-1) / 16``, and reads
+a complete block slot by slot, sixteen samples each. The tone FFT gathers one
+symbol from each lane over eight cycles and transforms both, one every four
+cycles on average.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+     - accesses
+   * - 4
+     - ``fakeram7_64x28``
+     - corner turn, lane A/B x ping/pong, one 14+14-bit sample a word
+     - one a cycle each
+   * - 8
+     - ``fakeram_256x64``
+     - deinterleaver banks 0 to 7
+     - two reads a cycle over the banks, word writes
+   * - 2
+     - ``fakeram7_128x64``
+     - survivor ping/pong, one 64-state decision word a trellis step
+     - one a cycle each
+
+The instance paths are ``u_corner_turn.u_ram_a0``, ``u_ram_a1``, ``u_ram_b0``,
+``u_ram_b1``, ``u_deinterleaver.u_bank0`` to ``u_bank7`` and
+``u_viterbi.u_surv0``, ``u_surv1``; each wrapper holds its macro as ``u_macro``.
+The two smaller macros ship no model, so we write behavioural models for
+simulation (``rtl/macros``). A metric word write waits in a queue of two for a
+bank that the decoder is not reading in that cycle.
+
+Clocks, resets and modes
+------------------------
+
+- ``core_clk`` 900 MHz (1111 ps) at SS, 0.63 V, 100 C. One tree from the north
+  pin, a clock gate for each register group, and the SRAM clock pins hung on
+  the register tree rather than on a tree of their own. Insertion delay at most
+  350 ps to every sink, macros and gated leaves included.
+- ``fe_clk`` 800 MHz (1250 ps), asynchronous, clocks only the write side of
+  ``ingress_fifo``.
+- ``core_rst_n`` is registered twice at the north edge and distributed as
+  ``rst``. The ``fe_clk`` side is reset through the request and acknowledge
+  described in the interface note.
+- ``shift`` mode: ``scan_en`` high, both clocks at 100 MHz, clock gates enabled
+  through their test enables. Sixteen chains of the kit scan flop (QN only, so
+  the chains invert): chains 0 to 14 on ``core_clk`` and chain 15 on the
+  ``fe_clk`` flops. No chain ends on a synchronizer's first stage.
+- Flops, clock gates and clock buffers are LVT. SLVT goes only to chosen logic
+  paths and stays under 28% of cells.
+
+Decoder schedule and frame latency
+----------------------------------
+
+The ACS walks 128 steps, one a cycle, writing one decision word a step into one
+survivor SRAM. Traceback of frame n runs on that SRAM while the ACS fills the
+other with frame n + 1. The first traceback step uses the last decision word
+from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - last word written to frame ready, decoder start
+     - 2
+   * - metric read: address, SRAM, nibble and bank select, branch metric
+     - 3
+   * - ACS
+     - 128
+   * - traceback
+     - 123
+   * - four words through the egress register
+     - 5
+   * - total without contention
+     - 261 (limit 270)
