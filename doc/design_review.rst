@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had not written it
+and who had only the requirements and the plan. Each row is a fault that they
+showed with a concrete case, the fix that went into the plan, and the test or
+run that covers it. The last row was found later, while the interface was
+written, and was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a 64-tap prototype a symbol spreads over 15 filter outputs, but
+       the tone window took 8 from the symbol's start. A clean signal gave a
+       symbol error rate of 0.335, and the last symbol of every hop never had
+       a whole window.
+     - high
+     - 32-tap prototype (half a symbol of memory), windows offset by the
+       group delay of one block, one zero block flushed at each hop end.
+     - model check of a clean signal with every tone at every symbol position;
+       bench runs ``workload`` and ``ties`` compare every decoded frame
+   * - R2
+     - Header and flush words share the FIFO read, so a saturated hop takes
+       517 cycles for 128 symbols, and 800 MHz ingress gives one symbol per
+       4.5 cycles at best. No run at the stated clocks could show 4.
+     - medium
+     - ``symbol_cycles`` is measured over the data words of each hop with
+       ``fe_clk`` raised; header and flush cycles are reported beside it; the
+       workload run checks that ``in_ready`` stays high through back-to-back
+       hops.
+     - bench runs ``saturated`` and ``workload``
+   * - R3
+     - For 11 of the 128 primitive elements both reads of a step fall in one
+       bank, which halves the decoder rate (latency 389 cycles).
+     - medium
+     - alpha = x^7 over 0x11D is part of the air interface; any other alpha
+       must keep bits 7:5 nonzero.
+     - model check over all 128 steps; assertion in the deinterleaver that
+       the two banks read in a cycle differ
+   * - R4
+     - A one-way reset synchronizer into the ``fe_clk`` side: with ``fe_clk``
+       stopped the write side never resets and 16 stale words are read; a
+       one-cycle reset can fall between ``fe_clk`` edges; ``in_ready`` stayed
+       high for 2 to 3 cycles after the core entered reset; the pointer's
+       reset jump broke the Gray code.
+     - high
+     - Reset request to the ``fe_clk`` side and acknowledge back;
+       ``in_ready`` drops first; the core holds the FIFO empty until the
+       acknowledge has come and gone; minimum reset width and running
+       ``fe_clk`` stated.
+     - bench runs ``reset_mid``, ``reset_short``, ``fe_late``
+   * - R5
+     - With ``out_ready`` low the decoder stops but metrics keep coming, and
+       a channel overwrote its queued frame n with n + 2 after 27 us (3.4 us
+       with one sub-band); the mixed frame left with a valid channel number.
+     - high
+     - Overrun rule: a write into a queued or decoding frame drops it, counts
+       it in a sticky counter, and the front end never waits; the interface
+       states how long ``out_ready`` may stay low.
+     - bench run ``overrun``
+   * - R6
+     - A hop that ends after 200 words leaves a partial block of 2 samples and
+       2 metrics, and every later symbol mixes two symbols until reset.
+     - high
+     - 512 data words counted per hop; an early hop header cuts the hop and
+       only its complete two-symbol blocks and metric words are kept; extra
+       and headerless words are dropped and counted; corner turn, packer and
+       NCO phase restart at every hop; the epoch realigns frame pointers.
+     - bench run ``malformed``
+   * - R7
+     - A frequency word written at parse time reached samples of the previous
+       hop of the same sub-band that were still in the pipeline.
+     - medium
+     - Writes go to pending words; a hop header takes its sub-band's pending
+       words when it is parsed, and the mixer loads them when that hop's first
+       block reaches it.
+     - bench run ``config``
+   * - R8
+     - With ``scan_en`` held at 1 in the flow's SDC the timer passes no edge
+       through the clock gates, so shift hold was never repaired; sign-off
+       would need about 2,800 hold buffers.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free; only the sign-off mode SDCs set
+       it.
+     - sign-off timing in mode ``shift``; scan shift simulation through every
+       chain
+   * - R9
+     - The ACS loop budget of 1000 ps left out clock-to-Q, setup, the start
+       mux and the 5% derate.
+     - medium
+     - Budget restated as 920 ps of logic and wire with LVT scan flops (880
+       with RVT); adder, compare and Vt chosen from it.
+     - placed timing of the ACS loop at SS, recorded in runs/
+   * - R10
+     - The 350 ps insertion cap holds only with LVT or SLVT clock cells, and
+       SLVT flops and hold buffers would take 33 to 39% of cells.
+     - medium
+     - Flops, clock gates and clock buffers LVT, clock wires on M5/M6, SLVT
+       only on chosen logic paths.
+     - insertion delay and SLVT share after the tree, by the project's own
+       scripts
+   * - R11
+     - A ready queue of 64 entries overflows: with ``out_ready`` low, every
+       channel can hold both its halves as queued frames, 128 at the default
+       size, before the overrun rule drops one.
+     - medium
+     - The queue holds two entries a channel (128 at eight bins a sub-band),
+       one a half.
+     - bench run ``overrun``
