@@ -37,8 +37,10 @@ written, and was reviewed the same way.
        hops.
      - bench runs ``saturated`` and ``workload``
    * - R3
-     - For 11 of the 128 primitive elements both reads of a step fall in one
-       bank, which halves the decoder rate (latency 389 cycles).
+     - For some primitive elements both reads of a step fall in one bank,
+       which halves the decoder rate (latency 389 cycles). The review counted
+       11 such elements; the model's check counts 17 of the 128, those with
+       bits 7:5 clear.
      - medium
      - alpha = x^7 over 0x11D is part of the air interface; any other alpha
        must keep bits 7:5 nonzero.

@@ -312,10 +312,13 @@ is ``phi[11:6]``. The table holds ``C[i] = round(127 cos(2 pi i / 64))`` and
 
 .. code-block:: text
 
-   yI = (XI * C + XQ * S) >>> 8
-   yQ = (XQ * C - XI * S) >>> 8
+   yI = sat((XI * C + XQ * S) >>> 6)
+   yQ = sat((XQ * C - XI * S) >>> 6)
 
-y is signed 14 bits. Bins that are not kept are not mixed.
+sat() limits a value to signed 14 bits (-8192 to 8191). The gain of 4 puts a
+full-scale tone near the top of the tone FFT's word, so that its overflow
+scaling acts on strong signals. A single full-scale tone stays below
+saturation. Bins that are not kept are not mixed.
 
 Corner turn and symbol windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,7 +348,11 @@ before the output after stage 3:
    tone_q = c'[r(q)],  q = 0..7
 
 The common exponent f1 + f2 + f3 does not change the ranks and is dropped. The
-tone parts fit 16 signed bits. Tone q is at +q/8 cycles per channel sample.
+tone parts fit 16 signed bits. Tone q is at +q/8 cycles per channel sample,
+and terminals send it inside the channel's passband: at +q/64 cycles per input
+sample from the channel centre for q = 0 to 3 and at (q - 8)/64 for q = 4 to
+7. Tones placed at +q/64 for every q fall outside the passband for q > 4, and
+the next channel's tones land on the same bins.
 
 Tone energy and ranks
 ~~~~~~~~~~~~~~~~~~~~~
