@@ -1,0 +1,368 @@
+#!/usr/bin/env python3
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import design_files  # noqa: E402
+
+NAME = "floorplan"
+
+# TARGETS
+UTILIZATION = 50.0
+UTILIZATION_TOLERANCE = 2.0     # points; rows snap the core, and placement resizes netlist cells
+ASPECT = 1.25
+ASPECT_TOLERANCE = 0.01
+HALO = 2.0
+PIN_CHANNEL = 8.0
+TOP_SIGNAL_LAYER = "M7"
+SUPPLY_PIN_LAYER = "M9"
+MACRO_COUNTS = {"fakeram7_64x28": 4, "fakeram_256x64": 8, "fakeram7_128x64": 2}
+UPRIGHT = ("N", "FN", "FS", "S")
+CHAINS = 16
+FE_CHAIN = 15
+NO_TAIL = ("*meta_q*",)
+PIN_SIDES = (("in_*", "west"), ("fe_clk", "west"), ("out_*", "east"), ("core_clk", "north"),
+             ("core_rst_n", "north"), ("scan_*", "south"))
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer.strip())
+    if not match:
+        raise design_files.CheckError(f"layer {layer} not understood")
+    return int(match.group(1))
+
+
+def equal_to(target):
+    return lambda value: abs(float(value) - target) < 1e-6
+
+
+def at_least(target):
+    return lambda value: float(value) >= target
+
+
+def layers_up_to(top):
+    return lambda value: layer_number(value.split("-")[-1]) <= layer_number(top)
+
+
+# Names in the flow's settings file, each with the test its value must pass.
+SETTINGS = {
+    "target_utilization": ("starting utilization", equal_to(UTILIZATION / 100)),
+    "aspect_ratio": ("aspect ratio", equal_to(ASPECT)),
+    "macro_halo": ("macro halo", at_least(HALO)),
+    "pin_channel": ("pin channel", at_least(PIN_CHANNEL)),
+    "signal_layers": ("signal layers", layers_up_to(TOP_SIGNAL_LAYER)),
+    "clock_layers": ("clock layers", layers_up_to(TOP_SIGNAL_LAYER)),
+    "scan_core_chains": ("core_clk chains", equal_to(CHAINS - 1)),
+    "scan_fe_chain": ("fe_clk chain", equal_to(FE_CHAIN)),
+}
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def item(self, label, ok, text):
+        print(f"{'ok  ' if ok else 'FAIL'} {label:16} {text}")
+        if not ok:
+            self.failed.append(label)
+
+
+# SETTINGS
+def read_settings(path, overrides):
+    values = {}
+    if path:
+        for line in design_files.read_text(path).splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip("{}")
+    for text in overrides:
+        if "=" not in text:
+            raise design_files.CheckError(f"--set wants NAME=VALUE, not {text}")
+        key, value = text.split("=", 1)
+        values[key] = value
+    return values
+
+
+def check_settings(report, values, source):
+    for key, (label, test) in SETTINGS.items():
+        if key not in values:
+            report.item("settings", False, f"{key} not found in {source}")
+            continue
+        try:
+            ok = test(values[key])
+        except ValueError:
+            ok = False
+        report.item("settings", ok, f"{label}: {key} = {values[key]}")
+
+
+# OUTLINE AND UTILIZATION
+def stage_of(design, library):
+    if any(layers for layers in design.net_layers.values()):
+        return "routed"
+    for component in design.components.values():
+        if component.status in ("PLACED", "FIXED") and not design_files.is_physical(component.master) \
+                and not library.macro(component.master).is_block:
+            return "placed"
+    return "floorplan"
+
+
+def check_outline(report, design):
+    x0, y0, x1, y1 = design.die
+    width, height = (x1 - x0) / design.units, (y1 - y0) / design.units
+    ratio = width / height
+    ok = abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE
+    report.item("outline", ok, f"die {width:.2f} x {height:.2f} um, {ratio:.4f}:1 against {ASPECT}:1 "
+                f"within {ASPECT_TOLERANCE * 100:g} %")
+
+
+def check_utilization(report, design, library):
+    cx0, cy0, cx1, cy1 = design.core_box(library)
+    core = (cx1 - cx0) * (cy1 - cy0) / design.units ** 2
+    netlist_cells = added_cells = taps = macros = 0.0
+    for component in design.components.values():
+        macro = library.macro(component.master)
+        area = macro.width * macro.height
+        if macro.is_block:
+            macros += area
+        elif component.master.startswith("TAPCELL"):
+            taps += area
+        elif design_files.is_physical(component.master):
+            continue
+        elif component.source in ("TIMING", "DIST"):
+            added_cells += area
+        else:
+            netlist_cells += area
+    starting = 100.0 * (netlist_cells + macros) / core
+    now = 100.0 * (netlist_cells + added_cells + taps + macros) / core
+    ok = abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE
+    report.item("utilization", ok, f"netlist cells and macros {starting:.1f} % of the {core:.0f} um2 core "
+                f"against {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g}; with taps and added cells {now:.1f} %")
+    return starting
+
+
+# MACROS
+def pin_edge(macro):
+    """Edge of the unrotated macro that its signal pins sit on."""
+    distances = {"west": 0.0, "east": 0.0, "south": 0.0, "north": 0.0}
+    count = 0
+    for pin in macro.pins.values():
+        if pin.use in ("POWER", "GROUND"):
+            continue
+        for _, x0, y0, x1, y1 in pin.shapes:
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            distances["west"] += x
+            distances["east"] += macro.width - x
+            distances["south"] += y
+            distances["north"] += macro.height - y
+            count += 1
+    if count == 0:
+        raise design_files.CheckError(f"the LEF of {macro.name} has no signal pin shapes")
+    return min(distances, key=distances.get)
+
+
+MIRROR = {"N": {}, "FS": {"south": "north", "north": "south"}, "FN": {"west": "east", "east": "west"},
+          "S": {"west": "east", "east": "west", "south": "north", "north": "south"}}
+
+
+def check_macros(report, design, library):
+    placed = []
+    counts = {}
+    for component in design.components.values():
+        macro = library.macro(component.master)
+        if not macro.is_block:
+            continue
+        counts[component.master] = counts.get(component.master, 0) + 1
+        placed.append((component, macro))
+    ok = counts == MACRO_COUNTS
+    report.item("macro count", ok, ", ".join(f"{counts.get(master, 0)}/{number} {master}"
+                                             for master, number in MACRO_COUNTS.items()))
+
+    unplaced = [component.name for component, _ in placed if component.status not in ("PLACED", "FIXED")]
+    turned = [f"{component.name} {component.orient}" for component, _ in placed
+              if component.orient not in UPRIGHT]
+    report.item("macro placement", not unplaced, f"{len(placed) - len(unplaced)} of {len(placed)} placed"
+                + (f", unplaced: {' '.join(unplaced[:4])}" if unplaced else ""))
+    report.item("orientation", not turned, "none turned by 90 degrees" if not turned else " ".join(turned[:4]))
+    if unplaced or turned:
+        return []
+    return [(component, macro, design_files.placed_box(component, macro, design.units))
+            for component, macro in placed]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_halos(report, design, library, boxes):
+    halo = round(HALO * design.units)
+    zones = [(component.name, (x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+             for component, _, (x0, y0, x1, y1) in boxes]
+    inside = []
+    checked = 0
+    for component in design.components.values():
+        if component.status not in ("PLACED", "FIXED"):
+            continue
+        macro = library.macro(component.master)
+        if macro.is_block:
+            continue
+        checked += 1
+        box = design_files.placed_box(component, macro, design.units)
+        for macro_name, zone in zones:
+            if overlaps(box, zone):
+                inside.append(f"{component.name} near {macro_name}")
+    text = f"{checked} placed cells, {len(inside)} within {HALO:g} um of a macro"
+    if inside:
+        text += ": " + ", ".join(inside[:3])
+    report.item("halo", not inside, text)
+
+
+def check_pin_channels(report, design, library, boxes):
+    depth = round(PIN_CHANNEL * design.units)
+    core = design.core_box(library)
+    blocked = []
+    for component, macro, (x0, y0, x1, y1) in boxes:
+        edge = pin_edge(macro)
+        edge = MIRROR[component.orient].get(edge, edge)
+        channel = {"west": (x0 - depth, y0, x0, y1), "east": (x1, y0, x1 + depth, y1),
+                   "south": (x0, y0 - depth, x1, y0), "north": (x0, y1, x1, y1 + depth)}[edge]
+        others = [other.name for other, _, box in boxes if other is not component and overlaps(channel, box)]
+        outside = channel[0] < core[0] or channel[1] < core[1] or channel[2] > core[2] or channel[3] > core[3]
+        if others or outside:
+            blocked.append(f"{component.name} ({edge}: {' '.join(others) if others else 'core edge'})")
+    text = f"{PIN_CHANNEL:g} um in front of {len(boxes)} pin edges"
+    if blocked:
+        text += ", blocked: " + ", ".join(blocked[:3])
+    report.item("pin channel", not blocked, text)
+
+
+# PINS
+def side_of(design, port):
+    (x, y), _ = port.placed
+    x0, y0, x1, y1 = design.die
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def check_pin_sides(report, design):
+    wrong = []
+    signal_ports = [port for port in design.ports.values() if port.use not in ("POWER", "GROUND")]
+    if not signal_ports:
+        raise design_files.CheckError("the DEF has no signal ports")
+    for port in signal_ports:
+        wanted = next((side for pattern, side in PIN_SIDES if fnmatch.fnmatchcase(port.name, pattern)), None)
+        if wanted is None:
+            wrong.append(f"{port.name} (no side given)")
+        elif port.placed is None:
+            wrong.append(f"{port.name} (not placed)")
+        elif side_of(design, port) != wanted:
+            wrong.append(f"{port.name} ({side_of(design, port)}, not {wanted})")
+    text = f"{len(signal_ports) - len(wrong)} of {len(signal_ports)} signal ports on their edge"
+    if wrong:
+        text += ": " + ", ".join(wrong[:4])
+    report.item("pin sides", not wrong, text)
+
+
+# LAYERS
+def check_layers(report, design, stage):
+    top = layer_number(TOP_SIGNAL_LAYER)
+    if stage == "routed":
+        high = sorted(net for net, layers in design.net_layers.items()
+                      if any(layer_number(layer) > top for layer in layers if re.fullmatch(r"M\d+", layer)))
+        report.item("signal layers", not high, f"signal nets above {TOP_SIGNAL_LAYER}: {len(high)}"
+                    + (f" ({' '.join(high[:4])})" if high else ""))
+    else:
+        print(f"     {'signal layers':16} not routed yet, settings only")
+    misuse = sorted(net for net, layers in design.special_layers.items()
+                    if design.special_uses.get(net) not in ("POWER", "GROUND")
+                    and any(layer_number(layer) > top for layer in layers if re.fullmatch(r"M\d+", layer)))
+    report.item("special nets", not misuse, f"above {TOP_SIGNAL_LAYER} only supply"
+                + (f", also: {' '.join(misuse[:4])}" if misuse else ""))
+    supplies = [port for port in design.ports.values() if port.use in ("POWER", "GROUND")]
+    bare = sorted({port.net or port.name for port in supplies
+                   if not any(shape[0] == SUPPLY_PIN_LAYER for shape in port.shapes)})
+    ok = bool(supplies) and not bare
+    text = f"{len(supplies)} supply pins" + (f", not on {SUPPLY_PIN_LAYER}: {' '.join(bare)}" if bare else
+                                             f" on {SUPPLY_PIN_LAYER}")
+    report.item("supply pins", ok, text)
+
+
+# SCAN
+def check_scan(report, design, library, required):
+    netlist = design_files.netlist_from_def(design, library)
+    chains = design_files.trace_chains(netlist, CHAINS)
+    if not any(chain["flops"] for chain in chains):
+        if required:
+            report.item("scan chains", False, "no scan_in port reaches a scan flop")
+        else:
+            print(f"     {'scan chains':16} not stitched yet at this stage")
+        return
+    on_chain = set()
+    lengths = []
+    problems = []
+    for chain in chains:
+        index = chain["index"]
+        flops = chain["flops"]
+        lengths.append(str(len(flops)))
+        on_chain.update(flops)
+        if chain["error"]:
+            problems.append(f"chain {index} {chain['error']}")
+            continue
+        if not flops:
+            problems.append(f"chain {index} is empty")
+            continue
+        wanted = "fe_clk" if index == FE_CHAIN else "core_clk"
+        clocks = {design_files.clock_root(netlist, flop) for flop in flops}
+        if clocks != {wanted}:
+            problems.append(f"chain {index} clocked by {sorted(str(clock) for clock in clocks)}, not {wanted}")
+        if any(fnmatch.fnmatchcase(flops[-1], pattern) for pattern in NO_TAIL):
+            problems.append(f"chain {index} ends on {flops[-1]}")
+    registers = [name for name, master in netlist.masters.items() if re.match(r"^(SDF|DFF|DHL|DLL)", master)]
+    off_chain = [name for name in registers if name not in on_chain]
+    if off_chain:
+        problems.append(f"{len(off_chain)} register{'s' if len(off_chain) > 1 else ''} on no chain, "
+                        f"such as {off_chain[0]}")
+    print(f"     {'chain lengths':16} {' '.join(lengths)}")
+    report.item("scan chains", not problems, f"{len(on_chain)} flops on {CHAINS} chains"
+                + (": " + ", ".join(problems[:3]) if problems else ", clocks kept apart, no chain ends on "
+                   + " ".join(NO_TAIL)))
+
+
+def main():
+    parser = design_files.CheckParser(NAME, description="Floorplan, pin, layer and scan targets on a DEF.")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the floorplan or a later stage")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--settings", help="the flow's settings file")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a setting's value, where the file lacks it")
+    parser.add_argument("--no-scan", action="store_true", help="the stage comes before scan stitching")
+    args = parser.parse_args()
+
+    library = design_files.read_lefs(args.lef)
+    design = design_files.read_def(args.def_file)
+    stage = stage_of(design, library)
+    print(f"{design.name}: {stage} stage, {len(design.components)} components")
+    report = Report()
+
+    if not args.settings and not args.set:
+        report.item("settings", False, "neither --settings nor --set given")
+    else:
+        check_settings(report, read_settings(args.settings, args.set), args.settings or "--set")
+    check_outline(report, design)
+    utilization = check_utilization(report, design, library)
+    boxes = check_macros(report, design, library)
+    if boxes:
+        check_halos(report, design, library, boxes)
+        check_pin_channels(report, design, library, boxes)
+    check_pin_sides(report, design)
+    check_layers(report, design, stage)
+    check_scan(report, design, library, required=not args.no_scan)
+
+    figure = f"{utilization:.1f}"
+    if report.failed:
+        design_files.finish(NAME, False, figure, ", ".join(dict.fromkeys(report.failed)))
+    design_files.finish(NAME, True, figure)
+
+
+if __name__ == "__main__":
+    design_files.run_check(NAME, main)

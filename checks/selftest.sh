@@ -1,0 +1,134 @@
+#!/bin/sh
+# Globbing stays off, so the Liberty patterns reach the timing checks, which expand them.
+set -u -f
+cd "$(dirname "$0")/.."
+
+[ -n "${FLOW_HOME:-}" ] || { echo "FLOW_HOME is not set"; echo "0 passed, 1 failed"; exit 1; }
+simulator="${SIMULATOR:-tools/simulate.sh}"
+work=build/checks/selftest
+rm -rf "$work"
+mkdir -p "$work"
+
+lef=$FLOW_HOME/platforms/asap7/lef
+lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+cells="--lef $lef/asap7_tech_1x_201209.lef --lef $lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $lef/asap7sc7p5t_28_R_1x_220121a.lef"
+macros="--lef $lef/fakeram_256x64.lef --lef $lef/fakeram7_128x64.lef --lef $lef/fakeram7_64x28.lef"
+tree=tests/checks/clock_tree
+timing="--def $tree/tree.def $cells --lef $lef/fakeram7_64x28.lef --sdc $tree/tree.sdc
+ --lib $lib/asap7sc7p5t_*_LVT_SS_*.lib* --lib $lib/fakeram7_64x28.lib"
+floorplan=tests/checks/floorplan/good.def
+passed=0
+failed=0
+
+# Runs a check and compares its last line with 'OUTCOME NAME ...'. The expected reason must stand in
+# that line or in one of the check's own FAIL lines above it.
+expect() {
+    label=$1
+    outcome=$2
+    reason=$3
+    shift 3
+    log="$work/$(echo "$label" | tr ' /' '__').log"
+    "$@" >"$log" 2>&1
+    status=$?
+    last=$(grep -E "^(PASS|FAIL) " "$log" | tail -n 1)
+    case "$outcome" in
+        PASS) [ "$status" -eq 0 ] ;;
+        FAIL) [ "$status" -ne 0 ] ;;
+    esac
+    exit_ok=$?
+    if [ "$exit_ok" -eq 0 ] && [ "${last%% *}" = "$outcome" ] \
+        && grep -E "^(PASS|FAIL) " "$log" | grep -qF -- "$reason"; then
+        echo "ok   $label: $last"
+        passed=$((passed + 1))
+    else
+        echo "BAD  $label: exit $status, last line '$last', wanted $outcome with '$reason' (see $log)"
+        failed=$((failed + 1))
+    fi
+}
+
+# Writes a copy of a test input with one edit applied.
+edit() {
+    sed "$2" "$1" >"$3"
+    if cmp -s "$1" "$3"; then
+        echo "BAD  the edit '$2' changed nothing in $1"
+        failed=$((failed + 1))
+    fi
+}
+
+# INSERTION DELAY
+# The bad SPEF gives the SRAM's clock branch 9 kohm and 40 fF.
+expect "insertion_delay good" PASS "insertion_delay" \
+    checks/insertion_delay.tcl $timing --spef $tree/good.spef
+expect "insertion_delay slow SRAM branch" FAIL "insertion delay over 350 ps at ram0/clk" \
+    checks/insertion_delay.tcl $timing --spef $tree/insertion_bad.spef
+expect "insertion_delay without SPEF" FAIL "spef file not found" \
+    checks/insertion_delay.tcl $timing --spef $tree/missing.spef
+
+# CLOCK TRANSITION
+# The bad SPEF loads the fe_clk leaf net with 30 fF behind 1.5 kohm.
+expect "clock_transition good" PASS "clock_transition" \
+    checks/clock_transition.tcl $timing --spef $tree/good.spef
+expect "clock_transition heavy fe_clk leaf" FAIL "clock transition over 80 ps at flop2/CLK" \
+    checks/clock_transition.tcl $timing --spef $tree/transition_bad.spef
+
+# VT SHARE
+expect "vt_share good" PASS "vt_share" checks/vt_share.py $floorplan
+expect "vt_share three SLVT cells in ten" FAIL "SLVT share over 28 %" \
+    checks/vt_share.py tests/checks/vt_share/slvt_heavy.v
+
+# HOLD BUFFERS
+expect "hold_buffers good" PASS "hold_buffers" checks/hold_buffers.py --def $floorplan $cells $macros
+expect "hold_buffers four hold cells" FAIL "hold cells over 10 % of cell area" \
+    checks/hold_buffers.py --def tests/checks/hold_buffers/hold_heavy.def $cells
+
+# FLOORPLAN
+settings="--set target_utilization=0.50 --set aspect_ratio=1.25 --set macro_halo=2.0 --set pin_channel=10.0
+ --set signal_layers=M2-M7 --set clock_layers=M4-M7 --set scan_core_chains=15 --set scan_fe_chain=15"
+expect "floorplan good" PASS "floorplan" checks/floorplan.py --def $floorplan $cells $macros $settings
+expect "floorplan halo setting" FAIL "macro halo: macro_halo = 1.0" \
+    checks/floorplan.py --def $floorplan $cells $macros $settings --set macro_halo=1.0
+# Bank 0 turned by 90 degrees.
+edit $floorplan 's/^\(- u_deinterleaver.u_bank0.u_macro .*\) FN ;$/\1 E ;/' "$work/turned.def"
+expect "floorplan turned macro" FAIL "u_deinterleaver.u_bank0.u_macro E" \
+    checks/floorplan.py --def "$work/turned.def" $cells $macros $settings
+# Bank 1 moved west onto the pin channel of bank 0.
+edit $floorplan 's/^\(- u_deinterleaver.u_bank1.u_macro fakeram_256x64 + FIXED\) ( 62720 60000 )/\1 ( 58720 60000 )/' \
+    "$work/channel.def"
+expect "floorplan pin channel" FAIL "u_deinterleaver.u_bank0.u_macro (east: u_deinterleaver.u_bank1.u_macro)" \
+    checks/floorplan.py --def "$work/channel.def" $cells $macros $settings
+# A hold buffer placed 1.7 um below bank 0.
+edit $floorplan 's/^\(- hold1 .*\) ( [0-9]* [0-9]* ) N ;$/\1 ( 46008 58320 ) N ;/' "$work/halo.def"
+expect "floorplan cell in halo" FAIL "hold1 near u_deinterleaver.u_bank0.u_macro" \
+    checks/floorplan.py --def "$work/halo.def" $cells $macros $settings
+# in_valid moved to the east edge.
+edit $floorplan '/^- in_valid /,/;/s/PLACED ( 0 52000 ) E/PLACED ( 135000 52000 ) W/' "$work/pin_side.def"
+expect "floorplan pin side" FAIL "in_valid (east, not west)" \
+    checks/floorplan.py --def "$work/pin_side.def" $cells $macros $settings
+# A signal net routed on M8.
+edit $floorplan 's/^\(- c0_h .*\) ;$/\1 + ROUTED M8 ( 46000 51570 ) ( 47000 * ) ;/' "$work/layer.def"
+expect "floorplan signal on M8" FAIL "signal nets above M7: 1 (c0_h)" \
+    checks/floorplan.py --def "$work/layer.def" $cells $macros $settings
+# Chain 15 ends on a first synchronizer stage.
+edit $floorplan 's/u_rptr_sync\.sync_q/u_rptr_sync.meta_q_second/' "$work/meta_tail.def"
+expect "floorplan chain ends on meta_q" FAIL "chain 15 ends on u_ingress_fifo.u_rptr_sync.meta_q_second[0]" \
+    checks/floorplan.py --def "$work/meta_tail.def" $cells $macros $settings
+# Chain 5 cut at its flop's scan input.
+edit $floorplan 's/^- scan_in\[5\] ( PIN scan_in\[5\] ) ( .* SI ) ;$/- scan_in[5] ( PIN scan_in[5] ) ;/' "$work/cut.def"
+expect "floorplan cut chain" FAIL "chain 5 ends at net scan_in[5]" \
+    checks/floorplan.py --def "$work/cut.def" $cells $macros $settings
+
+# SCAN SHIFT
+# The clock gate of chain 1 gets its test enable tied low, so its flops never shift.
+scan=tests/checks/scan/good.v
+edit $scan '/u_cfg_gate.u_icg/s/\.SE(scan_en)/.SE(1'"'"'b0)/' "$work/gate_closed.v"
+expect "scan_shift good" PASS "scan_shift 16/16" \
+    checks/scan_shift.sh --simulator "$simulator" --netlist $scan $cells --work "$work/scan_good"
+expect "scan_shift closed clock gate" FAIL "pattern lost on chain 1" \
+    checks/scan_shift.sh --simulator "$simulator" --netlist "$work/gate_closed.v" $cells --work "$work/scan_bad"
+
+# X PROPAGATION
+expect "xprop status without reset" FAIL "are X or Z after reset" \
+    checks/xprop.sh --simulator "$simulator" --work "$work/xprop_bad" --source tests/checks/xprop/unreset_status.v
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
