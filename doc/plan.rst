@@ -224,3 +224,28 @@ from a register.
      - 5
    * - total without contention
      - 261 (limit 270)
+
+Front-end latency
+~~~~~~~~~~~~~~~~~
+
+The front end is a fixed pipeline, so the write of a channel's last metric word
+of a hop follows the core's read of the hop's 512th data word by a fixed number
+of cycles when the decoder is not reading the bank that the word goes to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept-bin index i
+     - L_fe(i), cycles
+   * - 0 to 3 (lane A)
+     - 46 + 16 i
+   * - 4 to 7 (lane B)
+     - 50 + 16 (i - 4)
+
+The corner turn reads the last two-symbol block a channel slot at a time, 16
+cycles a slot, which gives the steps of 16. A word that meets a decoder read
+of its bank waits one or two cycles in the write queue. The FIFO adds at least
+three cycles from the ``fe_clk`` edge that takes a word to the core's read of
+it. The values were measured in the RTL simulation of the ``single_frame``
+case, with the hop's last FIFO read and each metric word write traced.
+

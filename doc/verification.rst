@@ -1,0 +1,335 @@
+Saimaa-DEMOD verification
+=========================
+
+The top-level testbench, ``saimaa_demod_tb`` in ``tb/saimaa_demod_tb.sv``,
+drives the ingress port with a case from the reference model and checks every
+word that leaves the egress port. It is written from the interface note and the
+plan, and it never looks inside the design. Each case lives in
+``tests/cases/<case>/`` as the model writes it: ``ingress.hex`` (the words to
+send), ``frames.hex`` (the expected frames in completion order) and
+``counts.hex`` (the number of words and frames, and the final ``hops_cut``,
+``words_dropped``, ``config_writes`` and hop number).
+
+How the bench works
+-------------------
+
+The bench has four parts that run side by side.
+
+- The driver offers the case's words on ``fe_clk`` and moves on only when a word
+  has been taken (``in_valid`` and ``in_ready`` both high at an edge). It can
+  also slip in words of its own: a status request, ignored headers (type 0) or,
+  while a reset is under way, ignored headers that are expected to be lost.
+- The ingress record parses every word that the design took, in order, the way
+  hop control does. It counts cut hops, dropped words, configuration writes and
+  hop headers, keeps the tag of each status request, and notes the acceptance
+  time of the first and 512th data word of each hop. At the end of a whole case
+  its counts must equal ``counts.hex``, which checks the bench against the
+  model as well.
+- The egress monitor collects words into packets of four. Every word of a
+  packet must have the same ``out_status`` and ``out_last`` must be high on the
+  fourth word only.
+- The sequencer runs one of the runs below, then sends a last status request of
+  its own, waits for the answer and watches the port for another 300 cycles.
+
+Frames
+~~~~~~
+
+The expected frames are split into one list for each channel, in the order in
+which the model completed them. A frame that leaves must equal the next
+expected frame of its channel, word for word, and frames of different channels
+may leave in any order. At the end every list must be empty, and any frame of
+a channel whose list is empty is an error. In the overrun run a frame must
+instead equal some later expected frame of its channel, so that frames may be
+missing but never mixed or out of order, and the frames passed over are counted
+as dropped.
+
+Status packets
+~~~~~~~~~~~~~~
+
+A status packet must answer the oldest request not yet answered, so the tags
+come back in order. A request that arrived while two others were still
+unanswered may be missing, because the design may have dropped it. The counter
+fields are timing dependent in mid-run, so the bench checks them against bounds
+taken from its own record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - accepted values
+   * - hop number
+     - that of the last hop header before the request, or of a header taken
+       later but before word 0 appeared
+   * - ``frames_sent``
+     - the frames received before word 0 appeared, or one fewer if a frame
+       ended in the last three cycles
+   * - ``hops_cut``, ``words_dropped``, ``config_writes``
+     - between the bench's count at the request and its count when word 0
+       appeared (``words_dropped`` may add the requests that could be dropped)
+   * - ``overrun_drops``
+     - 0, except in the overrun run, where it never falls and is at least the
+       number of frames passed over so far
+
+The final request comes when no frame is in flight, so its packet must hold the
+exact values: the last hop number, the frames received, the bench's counters
+(plus any dropped requests) and, in the overrun run, the number of expected
+frames that never arrived.
+
+Port rules
+~~~~~~~~~~
+
+Every run also asserts these rules from the interface note:
+
+- While ``out_valid`` is high and ``out_ready`` low, ``out_valid``,
+  ``out_last``, ``out_status`` and ``out_data`` keep their values.
+- ``out_valid``, ``out_last`` and ``out_status`` are never unknown from the
+  third ``core_clk`` edge of the first reset on, nor is ``in_ready`` once the
+  ``fe_clk`` side has been reset, nor ``out_data`` when a word is taken.
+- After ``core_rst_n`` falls, ``in_ready`` must be low within four
+  ``core_clk`` and four ``fe_clk`` periods, and must stay low until two periods
+  of each clock after ``core_rst_n`` rises. The first bound allows for the two
+  reset registers, the request register, the two synchronizer stages and the
+  cycle in which ``in_ready`` drops, with one cycle of margin on each side. The
+  second is the earliest that the request can have fallen and crossed back.
+- ``out_valid`` must be low from the second ``core_clk`` edge after
+  ``core_rst_n`` falls until three edges after it rises. A packet cut by the
+  reset is dropped by the monitor, and the next word must start a new packet.
+
+A watchdog ends a run that passes its cycle budget (twice the case's words plus
+20,000 core cycles in most runs). The bench stops after 20 errors. A run passes
+when it prints ``BENCH PASS`` as its last line.
+
+Runs
+----
+
+Each run is chosen by ``+test=NAME``. The sign-off command adds
+``+period_ns=1.111``, which sets the ``core_clk`` period. ``fe_clk`` runs at
+1.25 ns unless the run says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - stimulus
+     - checks beyond the common ones
+   * - ``workload``
+     - workload
+     - stated clocks, back-to-back hops, ``out_ready`` high
+     - ``in_ready`` stays high from the first word taken to the last; this run
+       gives the activity for power and prints ``FIGURE cycles``
+   * - ``saturated``
+     - workload, with 16 ignored headers before each hop header but the first
+     - ``fe_clk`` at half the ``core_clk`` period, so the FIFO stays full
+     - prints ``FIGURE symbol_cycles`` and ``FIGURE hop_overhead_cycles``
+   * - ``single_frame``
+     - single_frame
+     - nothing else in flight
+     - prints ``FIGURE frame_latency_cycles`` and fails when the total exceeds
+       270 + L_fe(i)
+   * - ``reset_mid``
+     - workload, then config
+     - once three frames have left, ``out_ready`` falls in the middle of the
+       next frame and a 20-cycle reset follows, with the front end in mid-hop
+     - the cut frame does not resume, and the config case then passes in full
+   * - ``reset_short``
+     - 700 words of workload, then single_frame
+     - a two-cycle reset, then a status request offered while ``in_ready`` is
+       low
+     - the request is taken in the first cycle of ``in_ready`` and its packet,
+       the first egress word after the reset, shows every counter at 0
+   * - ``fe_late``
+     - single_frame, twice
+     - ``fe_clk`` stopped through the power-up reset and started 60 cycles
+       after it; then stopped after 1,300 words, a 10-cycle reset while it
+       stands, and started again 100 cycles later
+     - ``in_ready`` is low at ``fe_clk`` edges 4 to 6 after each start (edges 1
+       to 3 may still show the old state); the second pass must match in full,
+       so no stale FIFO word is read
+   * - ``overrun``
+     - overrun
+     - ``out_ready`` low for 12,000 cycles from the start, well past the first
+       drop at about 6,200 cycles, then high
+     - frames are never mixed, channel order holds, and ``overrun_drops`` equals
+       the expected frames that never arrived (the run fails if none was
+       dropped)
+   * - ``malformed``
+     - malformed
+     - as sent
+     - frames, ``hops_cut`` and ``words_dropped`` exact
+   * - ``config``
+     - config
+     - as sent
+     - frames exact across frequency words written between hops
+   * - ``status_frame``
+     - status
+     - ``out_ready`` low for 1,000 cycles from the last data word of slot 15,
+       while its frames decode and the requests of slot 16 arrive
+     - after ``out_ready`` rises, the packet held in the output register leaves
+       first and the next two packets are frames; if the held packet is a status
+       packet, the requests of the hold beyond three are dropped
+   * - ``ties``
+     - ties
+     - as sent
+     - frames exact with full-scale tones and tied energies
+   * - ``backpressure``
+     - workload
+     - ``out_ready`` in random bursts (high 1 to 32 cycles, low 1 to 16), and
+       ``in_valid`` low before one word in eight
+     - the hold rule under random stalls, and every frame exact
+
+Other plusargs are meant for debugging: ``+seed=N`` (back-pressure pattern,
+default 1), ``+words=N`` (in the workload, saturated and backpressure runs,
+send only the first N words and do not ask for every frame), ``+hold_cycles=N`` (the hold of the overrun and
+status_frame runs), ``+fe_period_ns=X`` and ``+cases=DIR``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - definition
+     - goal
+   * - ``symbol_cycles``
+     - ``saturated``
+     - the worst hop's window from the first to the 512th data word taken, in
+       core cycles rounded, plus one, divided by 128 symbols
+     - at most 4.0
+   * - ``hop_overhead_cycles``
+     - ``saturated``
+     - the worst gap between the first data words of two hops, in core cycles,
+       less the words between them other than the next header
+     - 5 (one header and four flush cycles)
+   * - ``frame_latency_cycles``
+     - ``single_frame``
+     - core cycles from the last data word of the last hop taken at the ingress
+       to the last word of the first frame, less L_fe(i) for that frame's
+       kept-bin index i (channel number mod 8)
+     - at most 270
+   * - ``cycles``
+     - ``workload``
+     - core cycles from the first word taken to the last frame out
+     -
+
+The ingress FIFO holds 16 words, so with the FIFO full a word is taken at the
+port when the core reads the word 16 places ahead of it. The window of one hop's
+data words, seen at the port, therefore runs from the read of the word 16
+places before the first data word to the read of data word 496. Back to back,
+that window would include the previous hop's four flush cycles and read 4.03.
+The 16 ignored headers before each hop header take one cycle each and move the
+previous flush out of the window, which then holds 512 reads (15 ignored
+headers, the header and 496 data words). The figure is thus exactly 4.0 when
+the core takes one word every cycle. ``fe_clk`` runs at half the core period
+and an eighth of a period out of phase, so the two clocks keep a fixed phase and
+every window is a whole number of cycles. The first hop of the run fills the
+FIFO and is not counted.
+
+The frame latency is measured at the ports, from the ``fe_clk`` edge that takes
+the hop's last data word to the frame's last egress word. The bench subtracts
+L_fe(i) of the plan's front-end latency table and the least FIFO crossing of
+three cycles (``FRONT_END_LATENCY``), so the figure can only overstate the
+latency from the last metric word written. The table was measured in a
+simulation that traced the design's internal signals, which this bench never
+does, so the figure rests on it.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench with Verilator (``--binary --timing``,
+``--x-initial unique``, ``-O1``) and runs every entry of the bench's plusargs
+from the project root:
+
+.. code-block:: sh
+
+   signoff run signoff/saimaa_demod.toml --only design,bench
+
+By hand, from the project root:
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+       --top-module saimaa_demod_tb -o bench --Mdir build/tb/obj \
+       tb/sim_cells.v rtl/*.v rtl/macros/*.v tb/saimaa_demod_tb.sv
+   build/tb/obj/bench +test=workload +period_ns=1.111
+
+The same sources run in the team's four-state simulator (see tools/), which
+also checks the rules on unknown values. Icarus Verilog rejects the array
+parameter ``FRONT_END_LATENCY``. With that one line written as a function the
+bench passes there too, but each run takes about fifty times as long.
+
+The twelve runs take about 10 s of CPU together in Verilator, well under the
+40 s that the bench may use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - CPU time (s)
+   * - ``workload``
+     - 1.3
+   * - ``saturated``
+     - 1.8
+   * - ``single_frame``
+     - 0.2
+   * - ``reset_mid``
+     - 1.4
+   * - ``reset_short``
+     - 0.3
+   * - ``fe_late``
+     - 0.3
+   * - ``overrun``
+     - 1.2
+   * - ``malformed``
+     - 0.5
+   * - ``config``
+     - 0.4
+   * - ``status_frame``
+     - 0.3
+   * - ``ties``
+     - 0.4
+   * - ``backpressure``
+     - 1.9
+
+What is not checked
+-------------------
+
+- ``frame_latency_cycles`` rests on the plan's front-end latency table. A
+  front end slower than the table would be counted against the decoder, and a
+  faster one would go unnoticed.
+- Metric words are not seen at the ports. A metric error shows only through the
+  decoded bits, and on a clean channel the decoder can correct it. Only the
+  noisy channels of the ties and malformed cases expose small metric
+  differences.
+- The order of frames of different channels is not checked, although the
+  interface note fixes it.
+- Counter fields of status packets in mid-run are checked only within bounds.
+  Only the final packet is exact.
+- A request that arrived while two others were unanswered may be missing in any
+  run. The drop rule is checked exactly only in the hold of ``status_frame``.
+- Back-to-back hops without ignored headers give no figure, because their
+  window includes the flush of the previous hop.
+- The clocks have fixed periods, with no jitter or drift, and the saturated run
+  uses one fixed phase.
+- The reset bounds on ``in_ready`` carry one cycle of margin on each clock, so
+  the exact edge at which ``in_ready`` falls or rises is not checked. Words taken
+  between the fall of ``core_rst_n`` and the fall of ``in_ready`` are ignored
+  headers, so a design that kept them would show only as ``words_dropped`` off
+  by that many.
+- ``fe_clk`` stops only at the two points of ``fe_late``, and reset comes only
+  at the points chosen in the three reset runs.
+- The FIFO latency of four to five cycles and the flush length are not checked
+  apart from the two throughput figures.
+- ``BINS_PER_SUBBAND`` is tested at its default of 8 only, so configuration
+  words for a channel number of 8B or more are never sent.
+- Counters never reach their limit of 0xFFFF, and ``frames_sent`` and
+  ``config_writes`` never wrap.
+- The overrun run covers one sub-band hopping continuously. The time to the first
+  drop (2,700 cycles) is not measured, and the round-robin figure (22,000
+  cycles) is not exercised.
+- The rule that no decoder step reads one bank twice cannot be seen at the ports
+  and is left to assertions in the design.
+- ``scan_en`` and ``scan_in`` are held at 0, so shift mode is not simulated
+  here.
