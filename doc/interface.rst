@@ -405,7 +405,10 @@ wp = 0, h = 0 and the flag is set.
   address ``{c, h, p[4]}``, nibble ``p[3:0]``. If the frame in half h of channel c
   is waiting in the ready queue, it is removed from the queue; if it is being
   read by the decoder, its decoded output is suppressed. Either counts one
-  ``overrun_drops``.
+  ``overrun_drops``. A frame is being read from the cycle in which the decoder
+  starts it up to the cycle before its last pair of reads; a word that meets
+  the last pair of reads, or comes later, leaves the frame whole, because the
+  reads of that cycle still return the old data.
 - Frame complete. After the word at wp = 15: if the flag is set, the frame
   (c, h) joins the ready queue and h toggles; otherwise h is kept. wp returns to
   0 and the flag is set.
@@ -493,18 +496,24 @@ Reset
 ``core_rst_n`` is the only reset. It is sampled by ``core_clk`` and must be low
 for at least two ``core_clk`` cycles. ``fe_clk`` must run while it is low and for
 eight ``fe_clk`` cycles after it rises, because the ``fe_clk`` side is reset by a
-request from the core side and answers with an acknowledge.
+request from the core side and answers with an echo of the request's phase.
 
 - The ``core_clk`` side returns every register to its reset value: no hop open,
   frame pointers as above, ready queue empty, decoder idle, egress empty,
   pending frequency words and counters 0. SRAM contents are kept but never used
   before they are written again.
-- The core side raises the reset request at once and holds it until the
-  ``fe_clk`` side has acknowledged, then waits until the acknowledge has fallen
-  before it reads the FIFO. The ``fe_clk`` side drops ``in_ready`` in the
-  ``fe_clk`` cycle after the request reaches it, empties the FIFO and raises the
-  acknowledge; it raises ``in_ready`` again only after the request has fallen.
-  Words in the FIFO when the reset starts are lost.
+- The core side raises the reset request at once, with a request phase bit
+  that differs from the phase that the ``fe_clk`` side last echoed. While the
+  ``fe_clk`` side sees the request it holds its pointers at zero and
+  ``in_ready`` low, and one ``fe_clk`` cycle later echoes the phase bit. The core
+  side drops the request when the echo equals its phase bit, and only then reads
+  the FIFO. The ``fe_clk`` side raises ``in_ready`` when it sees the request
+  fall. Words in the FIFO when the reset starts are lost.
+- An echo can only equal the phase bit after the ``fe_clk`` side has seen this
+  request, so neither an acknowledge left from an earlier request nor a random
+  state at power-up can end the handshake early. While the core reset lasts
+  the phase bit follows the echo, so the request stays pending until the
+  reset ends.
 - While the reset is active no port accepts a transfer: ``in_ready`` is low
   (from the ``fe_clk`` edge after the request arrives) and ``out_valid`` is low
   from the second ``core_clk`` edge after ``core_rst_n`` falls. A frame or status
