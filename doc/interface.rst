@@ -495,7 +495,7 @@ Reset
 
 ``core_rst_n`` is the only reset. It is sampled by ``core_clk`` and must be low
 for at least two ``core_clk`` cycles. ``fe_clk`` must run while it is low and for
-eight ``fe_clk`` cycles after it rises, because the ``fe_clk`` side is reset by a
+24 ``fe_clk`` cycles after it rises, because the ``fe_clk`` side is reset by a
 request from the core side and answers with an echo of the request's phase.
 
 - The ``core_clk`` side returns every register to its reset value: no hop open,
@@ -505,15 +505,15 @@ request from the core side and answers with an echo of the request's phase.
 - The core side raises the reset request at once, with a request phase bit
   that differs from the phase that the ``fe_clk`` side last echoed. While the
   ``fe_clk`` side sees the request it holds its pointers at zero and
-  ``in_ready`` low, and one ``fe_clk`` cycle later echoes the phase bit. The core
-  side drops the request when the echo equals its phase bit, and only then reads
-  the FIFO. The ``fe_clk`` side raises ``in_ready`` when it sees the request
+  ``in_ready`` low, and one ``fe_clk`` cycle later echoes the phase bit. After the
+  reset the core side inverts its phase bit at each of the first two matches
+  of echo and phase, drops the request at the third, and only then reads the
+  FIFO. The ``fe_clk`` side raises ``in_ready`` when it sees the request
   fall. Words in the FIFO when the reset starts are lost.
-- An echo can only equal the phase bit after the ``fe_clk`` side has seen this
-  request, so neither an acknowledge left from an earlier request nor a random
-  state at power-up can end the handshake early. While the core reset lasts
-  the phase bit follows the echo, so the request stays pending until the
-  reset ends.
+- While the core reset lasts the phase bit keeps away from the echo, so an
+  echo left from an earlier request cannot end the handshake. An ``fe_clk``
+  side that starts from a random state can answer at its first two edges
+  without having seen the request, which the three matches allow for.
 - While the reset is active no port accepts a transfer: ``in_ready`` is low
   (from the ``fe_clk`` edge after the request arrives) and ``out_valid`` is low
   from the second ``core_clk`` edge after ``core_rst_n`` falls. A frame or status

@@ -1,4 +1,4 @@
-// Sixteen-word ingress FIFO from fe_clk to core_clk, with the reset request and acknowledge.
+// Sixteen-word ingress FIFO from fe_clk to core_clk, with the reset request and its echo.
 module ingress_fifo (
     input  wire        fe_clk,
     input  wire        in_valid,
@@ -16,42 +16,46 @@ module ingress_fifo (
 
     // FE_CLK SIDE
 
-    wire       reset_request_fe;
+    wire       request_fe;
+    wire       phase_fe;
     wire [4:0] read_gray_fe;
 
     reg  [4:0] write_binary_q;
     reg  [4:0] write_gray_q;
-    reg        acknowledge_q;
+    reg        resetting_q;
+    reg        echo_q;
     reg        running_q;
     reg        in_ready_q;
 
     wire       push = in_valid & in_ready_q;
+    wire       running_next = running_q | resetting_q;
     wire [4:0] write_binary_next = write_binary_q + 5'd1;
     wire [4:0] write_gray_next = write_binary_next ^ {1'b0, write_binary_next[4:1]};
     wire [4:0] full_pattern = {~read_gray_fe[4:3], read_gray_fe[2:0]};
     wire       full_now = (write_gray_q == full_pattern);
     wire       full_after_push = (write_gray_next == full_pattern);
 
-    // This side has no reset of its own. running_q is set when a request that has been seen falls
-    // again, and in_ready waits for it, so in_ready is never raised on an unknown pointer state.
+    // This side has no reset of its own. The echo waits one cycle after the request is first seen,
+    // so the zero pointers cross ahead of it and the phase bit has settled behind the request bit.
     always @(posedge fe_clk) begin
-        if (reset_request_fe) begin
+        resetting_q <= request_fe;
+        if (request_fe) begin
             write_binary_q <= 5'd0;
             write_gray_q <= 5'd0;
-            acknowledge_q <= 1'b1;
             running_q <= 1'b0;
             in_ready_q <= 1'b0;
+            if (resetting_q)
+                echo_q <= phase_fe;
         end else begin
             if (push) begin
                 write_binary_q <= write_binary_next;
                 write_gray_q <= write_gray_next;
             end
-            acknowledge_q <= 1'b0;
-            running_q <= running_q | acknowledge_q;
+            running_q <= running_next;
             if (push)
-                in_ready_q <= (running_q | acknowledge_q) & ~full_after_push;
+                in_ready_q <= running_next & ~full_after_push;
             else
-                in_ready_q <= (running_q | acknowledge_q) & ~full_now;
+                in_ready_q <= running_next & ~full_now;
         end
     end
 
@@ -85,15 +89,16 @@ module ingress_fifo (
 
     reg  [4:0] read_gray_q;
     reg        request_q;
+    reg        phase_q;
     wire [4:0] write_gray_core;
-    wire       acknowledge_core;
+    wire       echo_core;
 
     synchronizer #(
-        .WIDTH (1)
+        .WIDTH (2)
     ) u_request_sync (
         .clk      (fe_clk),
-        .data_in  (request_q),
-        .data_out (reset_request_fe)
+        .data_in  ({request_q, phase_q}),
+        .data_out ({request_fe, phase_fe})
     );
 
     synchronizer #(
@@ -114,38 +119,37 @@ module ingress_fifo (
 
     synchronizer #(
         .WIDTH (1)
-    ) u_acknowledge_sync (
+    ) u_echo_sync (
         .clk      (clk),
-        .data_in  (acknowledge_q),
-        .data_out (acknowledge_core)
+        .data_in  (echo_q),
+        .data_out (echo_core)
     );
 
     // CORE_CLK SIDE
 
-    reg wait_q;
-    reg restart_q;
+    // Reset handshake. While rst lasts the phase keeps away from the echo, so an echo left from an
+    // earlier request cannot end this one. The phase is set by an if rather than an inversion so that
+    // a four-state simulation, where the echo starts unknown, still gets a known phase and finishes.
+    // An fe_clk side that starts from a random state can answer at its first two edges without having
+    // seen the request, so the phase is inverted after each of the first two matches and only the
+    // third one ends the request.
+    reg [1:0] matches_left_q;
 
-    // Reset handshake. A reset that comes while the previous acknowledge is still high holds the
-    // request low until that acknowledge falls, because an acknowledge left over from the previous
-    // request would otherwise end the new one before the fe_clk side has seen it.
     always @(posedge clk) begin
         if (rst) begin
-            if ((wait_q | restart_q) & acknowledge_core) begin
+            request_q <= 1'b1;
+            matches_left_q <= 2'd2;
+            if (echo_core)
+                phase_q <= 1'b0;
+            else
+                phase_q <= 1'b1;
+        end else if (request_q & (echo_core == phase_q)) begin
+            if (matches_left_q == 2'd0) begin
                 request_q <= 1'b0;
-                wait_q <= 1'b0;
-                restart_q <= 1'b1;
             end else begin
-                request_q <= 1'b1;
-                wait_q <= 1'b0;
-                restart_q <= 1'b0;
+                matches_left_q <= matches_left_q - 2'd1;
+                phase_q <= ~phase_q;
             end
-        end else if (acknowledge_core) begin
-            request_q <= 1'b0;
-            wait_q <= request_q | wait_q;
-        end else begin
-            request_q <= request_q | restart_q;
-            wait_q <= 1'b0;
-            restart_q <= 1'b0;
         end
     end
 
@@ -155,7 +159,7 @@ module ingress_fifo (
     reg         fifo_hdr_q;
     reg  [31:0] fifo_data_q;
 
-    wire        reading = ~(request_q | wait_q | restart_q);
+    wire        reading = ~request_q;
     wire        empty = (read_gray_q == write_gray_core);
     wire        load = reading & ~empty & (~fifo_valid_q | fifo_ready);
     wire [4:0]  read_binary_next = read_binary_q + 5'd1;
