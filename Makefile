@@ -1,0 +1,112 @@
+include tools/tools.mk
+
+DESIGN := saimaa_demod
+BUILD := build/$(DESIGN)
+THREADS ?= 4
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+export RESULTS_DIR := $(BUILD)
+export THREADS
+
+RTL := $(sort $(wildcard rtl/*.v))
+SDC := constraints/flow.sdc constraints/clocks.sdc constraints/interface.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+.PHONY: all synth floorplan place cts route finish gds views signoff early pictures clean FORCE
+all: gds
+
+# CONTENT STAMPS
+# A stage's stamp holds the sums of its inputs and is rewritten only when one of them changes, so a
+# stage runs again when its inputs' content changes, not their dates.
+define stamp
+	@mkdir -p $(BUILD)
+	@{ sha256sum $(2); echo "$(3)"; } > $(BUILD)/$(1).sum.new
+	@if cmp -s $(BUILD)/$(1).sum.new $(BUILD)/$(1).sum; then rm $(BUILD)/$(1).sum.new; \
+	 else mv $(BUILD)/$(1).sum.new $(BUILD)/$(1).sum; fi
+endef
+
+$(BUILD)/synth.sum: FORCE
+	$(call stamp,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
+	$(call stamp,floorplan,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/place.sum: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,place,$< flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/cts.sum: $(BUILD)/2_place.odb FORCE
+	$(call stamp,cts,$< flow/cts.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/route.sum: $(BUILD)/3_cts.odb FORCE
+	$(call stamp,route,$< flow/route.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/finish.sum: $(BUILD)/4_route.odb FORCE
+	$(call stamp,finish,$< flow/finish.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/gds.sum: $(BUILD)/5_final.def FORCE
+	$(call stamp,gds,$< flow/stream_gds.py,)
+$(BUILD)/views.sum: $(BUILD)/5_final.odb FORCE
+	$(call stamp,views,$< flow/views.tcl constraints/views.sdc $(SDC) $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+# SYNTHESIS
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(call SYNTH_RUN,$(DESIGN),$@,$(BUILD),constraints/flow.sdc,$(RTL)) > $(BUILD)/synth.log 2>&1
+synth: $(BUILD)/synth.v
+
+# LAYOUT
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.sum
+	NETLIST=$(BUILD)/synth.v $(call LAYOUT_RUN,flow/floorplan.tcl) > $(BUILD)/floorplan.log 2>&1
+$(BUILD)/2_place.odb: $(BUILD)/place.sum
+	$(call LAYOUT_RUN,flow/place.tcl) > $(BUILD)/place.log 2>&1
+$(BUILD)/3_cts.odb: $(BUILD)/cts.sum
+	$(call LAYOUT_RUN,flow/cts.tcl) > $(BUILD)/cts.log 2>&1
+$(BUILD)/4_route.odb: $(BUILD)/route.sum
+	$(call LAYOUT_RUN,flow/route.tcl) > $(BUILD)/route.log 2>&1
+$(BUILD)/5_final.odb $(BUILD)/5_final.def &: $(BUILD)/finish.sum
+	$(call LAYOUT_RUN,flow/finish.tcl) > $(BUILD)/finish.log 2>&1
+floorplan: $(BUILD)/1_floorplan.odb
+place: $(BUILD)/2_place.odb
+cts: $(BUILD)/3_cts.odb
+route: $(BUILD)/4_route.odb
+finish: $(BUILD)/5_final.odb
+
+# GDS
+# The technology file is copied with absolute LEF paths, because KLayout counts them from the DEF's folder.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(PLATFORM)/lef/$(macro).lef)
+$(BUILD)/$(DESIGN).gds: $(BUILD)/gds.sum
+	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)#' \
+		$(PLATFORM)/KLayout/asap7.lyt > $(BUILD)/asap7.lyt
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd tech=$(BUILD)/asap7.lyt -rd def_file=$(BUILD)/5_final.def \
+		-rd top=$(DESIGN) -rd "cell_gds=$(CELL_GDS)" -rd out=$@ -rd "allow_empty=fake.*" > $(BUILD)/gds.log 2>&1
+gds: $(BUILD)/$(DESIGN).gds
+
+# HAND-OFF VIEWS
+VIEWS := $(BUILD)/views
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/$(DESIGN).gds
+	@mkdir -p $(VIEWS)
+	for corner in ss tt ff; do \
+		VIEW_CORNER=$$corner $(call LAYOUT_RUN,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/5_final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/5_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(BUILD)/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
+views: $(VIEWS)/$(DESIGN).lef
+
+# PICTURES
+pictures:
+	for stage in 2_place 5_final; do \
+		if [ -f $(BUILD)/$$stage.def ]; then \
+			QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$$stage.def PICTURE_PNG=$(BUILD)/$$stage.png \
+				$(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture_$$stage.log 2>&1 || exit 1; \
+		fi; \
+	done
+
+# SIGN-OFF
+signoff: gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml
+early: place
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/2_place.def
+
+# The run log stays, because the run records are written from it.
+clean:
+	rm -rf $(filter-out $(BUILD)/runs.txt,$(wildcard $(BUILD)/*))

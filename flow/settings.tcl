@@ -1,0 +1,91 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x28}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# CORNERS
+set corner_names {ss ff}
+set corner_tags {ss SS tt TT ff FF}
+
+# RUN
+set design saimaa_demod
+set results $::env(RESULTS_DIR)
+set threads $::env(THREADS)
+set flow_sdc constraints/flow.sdc
+
+# FLOORPLAN
+set target_utilization 0.50
+set aspect_ratio 1.25           ;# width over height
+set core_margin 2.7             ;# die edge to core, ten rows
+# The outline is derived from the netlist until RTL freeze; the derived width and height are then
+# written here, so that later netlists keep it.
+set frozen_core {}
+set macro_halo 2.0
+set macro_pin_tracks {0.012 0.048}   ;# offset and pitch of the M4 tracks that the SRAM pins sit on
+set pin_channel 10.0            ;# shared by the two pin edges of a mirrored pair
+set bank_pair_gap 6.0           ;# back to back, halos and a strip for routing
+set column_centre 0.40          ;# 64x28 column, share of the core width from the west edge
+set column_gap 3.0              ;# between the 64x28 macros
+set survivor_gap 3.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25             ;# taps every 25 um keep every cell within 30 um of one
+
+# SCAN
+set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_core_chains 15
+set scan_fe_chain 15
+set scan_pairs {meta_q sync_q rst_n_q1 rst_n_q2}   ;# synchronizer stages, first and second
+
+# POWER
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.5
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_spacing 2.0
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_spacing 2.0
+set m9_pitch 21.6
+
+# PLACEMENT
+set place_density 0.62
+# Repair aims 25% under the 160 ps transition limit, so that the flight stepping's 120 ps is within reach.
+set slew_margin 25
+set cap_margin 10
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *DFF*_R *DFF*_SL}
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_macro_buffers {BUFx4_ASAP7_75t_L BUFx16f_ASAP7_75t_L}   ;# feed, then the 25 fF SRAM clock pin
+set hold_margin 10              ;# ps over the 5 ps hold uncertainty
+set port_hold_margin 15         ;# ps more on paths from input ports
+set setup_margin 0
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M5-M6   ;# as the tree was estimated
+set layer_adjustment 0.3
+# Each flavour has its own implant, so every flavour needs fillers of its own.
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
