@@ -249,3 +249,48 @@ three cycles from the ``fe_clk`` edge that takes a word to the core's read of
 it. The values were measured in the RTL simulation of the ``single_frame``
 case, with the hop's last FIFO read and each metric word write traced.
 
+Floorplan
+---------
+
+The block is a rectangle of 1.25:1, sized from the frozen netlist at 50%
+starting utilization. The netlist with scan flops has 6,232 um2 of standard
+cells, and the macros take 6,691 um2 (8 x 16.72 x 42.0, 2 x 16.72 x 21.6 and
+4 x 14.63 x 6.0 um). The core is therefore 25,870 um2, snapped to whole sites
+and rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 179.766 x 143.910 um (25,870 um2), 3,329 sites by 533 rows
+   * - die
+     - 185.166 x 149.310 um (27,647 um2), with 2.7 um (ten rows) around the core
+   * - utilization on the frozen netlist
+     - 50.0% (cells 6,232 um2, macros 6,691 um2)
+
+The outline was fixed at RTL freeze and is written in the flow's settings, so
+later netlists keep it.
+
+- West third: ``ingress_fifo`` at the west pins, then ``hop_control``,
+  ``polyphase_filter``, ``bank_fft`` and ``mixer``, placed freely by the
+  placer in the order of the data flow.
+- At 40% of the core width, the four 64x28 macros in a column with their pins
+  facing west toward the mixer (R0 and MX alternating).
+- East: the eight 256x64 banks in a north row and a south row, flush with the
+  core's edges. Bank b sits above bank b + 4, because the decoder reads those
+  two together. Neighbouring banks are mirrored about a shared pin channel of
+  10 um (north MY/R0, south R180/MX).
+- The decoder band between the rows holds the ACS array in a placement
+  region, the bank read muxes and the two survivor SRAMs (pins west), with a
+  12 um strip left at the east edge for the egress.
+- Every macro has a 2 um halo and a soft blockage over its pin channel, and
+  is moved by whole rows until its pins sit on M4 tracks. No macro is turned
+  by 90 degrees.
+- Pins: ``in_*`` and ``fe_clk`` west, ``out_*`` east, ``core_clk`` and
+  ``core_rst_n`` north, ``scan_*`` south.
+- Power: M1/M2 rails, M5 and M6 straps (M5 also over the macros to their M4
+  pins), narrow M7 straps that carry the vias from M6 to M8, and M8/M9 straps;
+  the M9 straps are the block's supply pins.
+

@@ -28,7 +28,7 @@ set aspect_ratio 1.25           ;# width over height
 set core_margin 2.7             ;# die edge to core, ten rows
 # The outline is derived from the netlist until RTL freeze; the derived width and height are then
 # written here, so that later netlists keep it.
-set frozen_core {}
+set frozen_core {179.766 143.91}   ;# frozen at RTL freeze, see the plan
 set macro_halo 2.0
 set macro_pin_tracks {0.012 0.048}   ;# offset and pitch of the M4 tracks that the SRAM pins sit on
 set pin_channel 10.0            ;# shared by the two pin edges of a mirrored pair
