@@ -1,0 +1,104 @@
+Runs
+====
+
+Every run of the full-size design that decided something, in order. Layout
+runs are named after the netlist they started from; each later netlist
+followed an RTL change. Times are in ps at SS (setup) and at the worse of SS
+and FF (hold), after extraction where the stage is ``finish`` and with
+estimated parasitics before. Area is standard-cell area in um2, without the
+macros' 6,691 um2. ``-`` means the stage does not measure the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - r01
+     - global route, stopped
+     - -71.8
+     - -602.5
+     - -205.6
+     - -
+     - -
+     - 44,217
+     - 6,956
+     - ``r01_port_budgets.rst``
+   * - r02
+     - detailed route, stopped
+     - +30.7
+     - 0
+     - +10.2
+     - 18 edges
+     - -
+     - 45,948
+     - 7,111
+     - ``r02_sram_tracks.rst``
+   * - r03
+     - finish, stopped
+     - +17.2
+     - 0
+     - +10.1
+     - 0
+     - -
+     - 46,040
+     - 7,130
+     - ``r03_fillers.rst``
+   * - r04
+     - finish; sign-off timing and layout
+     - +27.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 46,613
+     - 7,194
+     - ``r04_first_routed.rst``
+   * - r05
+     - finish; sign-off timing, layout, logic, decks
+     - +22.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 46,599
+     - 7,203
+     - ``r05_sram_clocks_scan_hold.rst``
+   * - r06
+     - finish (RTL freeze); sign-off timing, layout, logic
+     - +25.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 45,844
+     - 7,118
+     - ``r06_freeze.rst``
+
+Function runs of the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+     - record
+   * - s01
+     - lock, design, bench
+     - pass; symbol_cycles 4.0, frame_latency_cycles 262
+     - this table
+   * - s02
+     - coverage, mutants
+     - coverage pass; mutants 24 of 30 and 13 of 20, under the bars
+     - ``s02_mutants.rst``
+
+The whole sign-off runs and their figures are in ``signoff.csv`` once a run
+has been recorded with ``--record``.
