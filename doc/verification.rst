@@ -17,8 +17,9 @@ The bench has four parts that run side by side.
 
 - The driver offers the case's words on ``fe_clk`` and moves on only when a word
   has been taken (``in_valid`` and ``in_ready`` both high at an edge). It can
-  also slip in words of its own: a status request, ignored headers (type 0) or,
-  while a reset is under way, ignored headers that are expected to be lost.
+  also slip in words of its own: up to eight status requests back to back,
+  filler words before hop headers or, while a reset is under way, ignored
+  headers (type 0) that are expected to be lost.
 - The ingress record parses every word that the design took, in order, the way
   hop control does. It counts cut hops, dropped words, configuration writes and
   hop headers, keeps the tag of each status request, and notes the acceptance
@@ -47,10 +48,22 @@ Status packets
 ~~~~~~~~~~~~~~
 
 A status packet must answer the oldest request not yet answered, so the tags
-come back in order. A request that arrived while two others were still
-unanswered may be missing, because the design may have dropped it. The counter
-fields are timing dependent in mid-run, so the bench checks them against bounds
-taken from its own record:
+come back in order. In most runs a request that arrived while two others were
+still unanswered may be missing, because the design may have dropped it.
+
+The ``status_frame`` run checks the drop rule exactly. Its requests arrive only
+while the egress is in a known state, and the bench gives each one its outcome
+as it is taken at the ingress. While ``out_ready`` is high every request must be
+answered. When ``out_ready`` falls with the egress idle, the next three requests
+must be answered (one held in the output register and two waiting) and every
+later one until ``out_ready`` rises must be dropped. A packet must then answer
+the oldest request that is due an answer, and the final packet counts exactly
+the dropped requests in ``words_dropped``. No request reaches the egress within
+five cycles of an edge of ``out_ready``, which keeps the outcome free of the
+FIFO latency.
+
+The counter fields are timing dependent in mid-run, so the bench checks them
+against bounds taken from its own record:
 
 .. list-table::
    :header-rows: 1
@@ -119,9 +132,12 @@ Each run is chosen by ``+test=NAME``. The sign-off command adds
      - ``in_ready`` stays high from the first word taken to the last; this run
        gives the activity for power and prints ``FIGURE cycles``
    * - ``saturated``
-     - workload, with 16 ignored headers before each hop header but the first
+     - workload, with 16 filler words before each hop header but the first
      - ``fe_clk`` at half the ``core_clk`` period, so the FIFO stays full
-     - prints ``FIGURE symbol_cycles`` and ``FIGURE hop_overhead_cycles``
+     - prints ``FIGURE symbol_cycles`` and ``FIGURE hop_overhead_cycles``;
+       the fillers are configuration words that write channel 0's frequency
+       word again, so a filler that the full FIFO loses or reads twice shows in
+       ``config_writes``
    * - ``single_frame``
      - single_frame
      - nothing else in flight
@@ -148,8 +164,12 @@ Each run is chosen by ``+test=NAME``. The sign-off command adds
        so no stale FIFO word is read
    * - ``overrun``
      - overrun
-     - ``out_ready`` low for 12,000 cycles from the start, well past the first
-       drop at about 6,200 cycles, then high
+     - ``out_ready`` low for 12,000 cycles while sub-band 2 hops alone, well
+       past the first drop at about 6,200 cycles, then high; low again from
+       the first hop of the round over all sub-bands until the last word of the
+       case has been taken, about 75,000 cycles in. The ready queue fills up
+       (128 frames), and sub-band 5 then overwrites three of its frames, each
+       deeper in the queue than the one before
      - frames are never mixed, channel order holds, and ``overrun_drops`` equals
        the expected frames that never arrived (the run fails if none was
        dropped)
@@ -160,18 +180,24 @@ Each run is chosen by ``+test=NAME``. The sign-off command adds
    * - ``config``
      - config
      - as sent
-     - frames exact across frequency words written between hops
+     - frames exact across frequency words of all 64 channels, written before
+       the first hop and between two hops of the same sub-band, with the
+       noise-only channels exposing small metric changes
    * - ``status_frame``
-     - status
-     - ``out_ready`` low for 1,000 cycles from the last data word of slot 15,
-       while its frames decode and the requests of slot 16 arrive
-     - after ``out_ready`` rises, the packet held in the output register leaves
-       first and the next two packets are frames; if the held packet is a status
-       packet, the requests of the hold beyond three are dropped
+     - status, with requests of the bench's own
+     - four pairs of requests back to back with ``out_ready`` high and the
+       egress idle, then five in a row with ``out_ready`` low for 40 cycles;
+       last, ``out_ready`` low for 1,000 cycles from the last data word of
+       slot 15, while its frames decode and the requests of slot 16 arrive, and
+       rising 12 cycles after a request was taken
+     - every tag and every drop exact (two of the five, and all requests of the
+       hold beyond three); after the hold the held status packet leaves first
+       and the next two packets are frames
    * - ``ties``
      - ties
      - as sent
-     - frames exact with full-scale tones and tied energies
+     - frames exact with full-scale tones, tied energies and quiet hops right
+       after a cut full-scale hop
    * - ``backpressure``
      - workload
      - ``out_ready`` in random bursts (high 1 to 32 cycles, low 1 to 16), and
@@ -180,8 +206,11 @@ Each run is chosen by ``+test=NAME``. The sign-off command adds
 
 Other plusargs are meant for debugging: ``+seed=N`` (back-pressure pattern,
 default 1), ``+words=N`` (in the workload, saturated and backpressure runs,
-send only the first N words and do not ask for every frame), ``+hold_cycles=N`` (the hold of the overrun and
-status_frame runs), ``+fe_period_ns=X`` and ``+cases=DIR``.
+send only the first N words and do not ask for every frame), ``+hold_cycles=N``
+(the first hold of the overrun run, default 12,000, and the last hold of the
+status_frame run, default 1,000), ``+hold_hops=N`` (the overrun run:
+``out_ready`` rises for good once the header of hop N has been taken),
+``+fe_period_ns=X`` and ``+cases=DIR``.
 
 Figures
 -------
@@ -219,9 +248,11 @@ port when the core reads the word 16 places ahead of it. The window of one hop's
 data words, seen at the port, therefore runs from the read of the word 16
 places before the first data word to the read of data word 496. Back to back,
 that window would include the previous hop's four flush cycles and read 4.03.
-The 16 ignored headers before each hop header take one cycle each and move the
-previous flush out of the window, which then holds 512 reads (15 ignored
-headers, the header and 496 data words). The figure is thus exactly 4.0 when
+The 16 fillers before each hop header take one cycle each and move the
+previous flush out of the window, which then holds 512 reads (15 fillers, the
+header and 496 data words). An ignored header would serve as well for the
+figure, but while no hop is open it counts in ``words_dropped`` just as a data
+word does, so a FIFO that put a data word in its place would go unnoticed. The figure is thus exactly 4.0 when
 the core takes one word every cycle. ``fe_clk`` runs at half the core period
 and an eighth of a period out of phase, so the two clocks keep a fixed phase and
 every window is a whole number of cycles. The first hop of the run fills the
@@ -260,8 +291,8 @@ also checks the rules on unknown values. Icarus Verilog rejects the array
 parameter ``FRONT_END_LATENCY``. With that one line written as a function the
 bench passes there too, but each run takes about fifty times as long.
 
-The twelve runs take about 10 s of CPU together in Verilator, well under the
-40 s that the bench may use:
+The twelve runs take about 16 s of CPU together in Verilator, as the sign-off
+command builds the bench, well under the 40 s that the bench may use:
 
 .. list-table::
    :header-rows: 1
@@ -269,27 +300,27 @@ The twelve runs take about 10 s of CPU together in Verilator, well under the
    * - run
      - CPU time (s)
    * - ``workload``
-     - 1.3
+     - 1.6
    * - ``saturated``
-     - 1.8
+     - 2.0
    * - ``single_frame``
      - 0.2
    * - ``reset_mid``
-     - 1.4
+     - 2.4
    * - ``reset_short``
      - 0.3
    * - ``fe_late``
      - 0.3
    * - ``overrun``
-     - 1.2
+     - 4.4
    * - ``malformed``
-     - 0.5
+     - 0.6
    * - ``config``
-     - 0.4
+     - 1.4
    * - ``status_frame``
      - 0.3
    * - ``ties``
-     - 0.4
+     - 0.6
    * - ``backpressure``
      - 1.9
 
@@ -300,15 +331,17 @@ What is not checked
   front end slower than the table would be counted against the decoder, and a
   faster one would go unnoticed.
 - Metric words are not seen at the ports. A metric error shows only through the
-  decoded bits, and on a clean channel the decoder can correct it. Only the
-  noisy channels of the ties and malformed cases expose small metric
-  differences.
+  decoded bits, and on a clean channel the decoder can correct it. Small metric
+  differences show only on the channels without clean data: the noise-only
+  channels of config, the silent and faint hops of ties, and the mixed frames
+  of malformed. Even there a changed metric need not change the decoded bits.
 - The order of frames of different channels is not checked, although the
   interface note fixes it.
 - Counter fields of status packets in mid-run are checked only within bounds.
   Only the final packet is exact.
-- A request that arrived while two others were unanswered may be missing in any
-  run. The drop rule is checked exactly only in the hold of ``status_frame``.
+- A request that arrived while two others were unanswered may be missing in
+  every run but ``status_frame``. A request that arrives in the cycle in which
+  a waiting one leaves, with two waiting, is not placed on purpose.
 - Back-to-back hops without ignored headers give no figure, because their
   window includes the flush of the previous hop.
 - The clocks have fixed periods, with no jitter or drift, and the saturated run
@@ -326,10 +359,23 @@ What is not checked
   words for a channel number of 8B or more are never sent.
 - Counters never reach their limit of 0xFFFF, and ``frames_sent`` and
   ``config_writes`` never wrap.
-- The overrun run covers one sub-band hopping continuously. The time to the first
-  drop (2,700 cycles) is not measured, and the round-robin figure (22,000
-  cycles) is not exercised.
+- The times to the first drop (2,700 cycles with one sub-band, 22,000 in turn)
+  are not measured.
+- Frames leave the ready queue by overrun from the head and from three other
+  depths only (about 40, 96 and 111 frames behind the head in the overrun
+  run), so the removal match of most entries is seen only to miss.
+- The second entry of the metric-word write queue is never loaded while the
+  first waits, and no run can make it so. Metric words come at least four
+  cycles apart (one symbol every four cycles), and a word waits at most two
+  cycles for its bank.
+- The clock-gate enable of the ``words_dropped`` counter is not seen at the
+  ports. With the gate always open the counter loads its own value, so only the
+  power changes.
 - The rule that no decoder step reads one bank twice cannot be seen at the ports
   and is left to assertions in the design.
 - ``scan_en`` and ``scan_in`` are held at 0, so shift mode is not simulated
   here.
+- The RTL's assertions in the deinterleaver fire from an all-ones start,
+  before the first reset has acted. The sign-off command's gate simulations
+  from random and all-ones starts run on netlists, which carry no
+  assertions; from zero and random starts every run passes on the RTL too.

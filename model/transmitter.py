@@ -86,10 +86,13 @@ class ChannelTone:
     phase: float = 0.0
 
 
-def hop_samples(channel_tones, bins_per_subband=8, placement=tone_offset):
+def hop_samples(channel_tones, bins_per_subband=8, placement=tone_offset, noise=None):
     bins = kept_bins(bins_per_subband)
     real = [0.0] * HOP_SAMPLES
     imag = [0.0] * HOP_SAMPLES
+    for n, (noise_real, noise_imag) in enumerate(noise or ()):
+        real[n] = noise_real
+        imag[n] = noise_imag
 
     for channel in channel_tones:
         centre = -bins[channel.index] / 8 + channel.offset / 32768
@@ -129,14 +132,16 @@ class Transmitter:
         self.sources = [ChannelSource(f"{seed}/{channel}", alpha) for channel in range(self.channels)]
         self.offset = [0] * self.channels
         self.random = random.Random(f"{seed}/phase")
+        self.noise_random = random.Random(f"{seed}/noise")
 
     def tones(self, channel, slot):
         return self.sources[channel].hop_tones(slot)
 
     # The slot counts the hops of a sub-band's stream and gives the epoch.
-    # tones and amplitude override the data of a kept-bin index, and active
-    # limits the channels that send.
-    def hop(self, subband, slot, number, tones=None, amplitude=None, active=None):
+    # tones and amplitude override the data of a kept-bin index, active
+    # limits the channels that send, and noise is the deviation of Gaussian
+    # noise added to each part of every sample.
+    def hop(self, subband, slot, number, tones=None, amplitude=None, active=None, noise=0.0):
         base = subband * self.bins_per_subband
         channel_tones = []
         for index in range(self.bins_per_subband):
@@ -152,8 +157,14 @@ class Transmitter:
                 offset=self.offset[channel],
                 phase=phase,
             ))
-        samples = hop_samples(channel_tones, self.bins_per_subband, self.placement)
+        samples = hop_samples(channel_tones, self.bins_per_subband, self.placement, self.noise(noise))
         return [hop_header(subband, slot % EPOCHS, number)] + data_words(samples)
+
+    def noise(self, deviation):
+        if not deviation:
+            return None
+        return [(self.noise_random.gauss(0.0, deviation), self.noise_random.gauss(0.0, deviation))
+                for _ in range(HOP_SAMPLES)]
 
     def frame_data(self, channel, frame):
         return self.sources[channel].data(frame)

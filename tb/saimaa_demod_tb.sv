@@ -18,11 +18,20 @@ module saimaa_demod_tb;
     localparam integer FRONT_END_LATENCY [0:7] = '{49, 65, 81, 97, 53, 69, 85, 101};
 
     // Ignored header (type 0). It costs one FIFO read and counts in words_dropped.
-    localparam [32:0] FILLER_WORD = 33'h1_0000_0000;
+    localparam [32:0] IGNORED_WORD = 33'h1_0000_0000;
+
+    // The saturated run's fillers write channel 0's frequency word again, one FIFO read each. A filler lost or read
+    // twice in a full FIFO then changes config_writes, where an ignored header would look like a data word read
+    // while no hop is open.
     localparam FILLER_WORDS = 16;
+
+    // First hop of the overrun case's round over all sub-bands
+    localparam ROUND_HOP = 32;
 
     localparam [15:0] FINAL_TAG = 16'hE0F1;
     localparam [15:0] RESET_TAG = 16'hE0A5;
+    localparam [15:0] PAIR_TAG  = 16'hB100;
+    localparam [15:0] BURST_TAG = 16'hC200;
 
     // CLOCKS AND RESET
     reg  core_clk   = 1'b0;
@@ -197,6 +206,7 @@ module saimaa_demod_tb;
     integer hops_cut = 0;
     integer words_dropped = 0;
     integer config_writes = 0;
+    reg [11:0] pending_word [0:CHANNELS-1];
     reg [15:0] last_hop = 16'd0;
     integer header_count = 0;
     reg [15:0] header_hop [0:MAX_HEADERS-1];
@@ -214,6 +224,13 @@ module saimaa_demod_tb;
     integer request_config [0:MAX_REQUESTS-1];
     reg     request_droppable [0:MAX_REQUESTS-1];
     integer droppable_count = 0;
+
+    // With exact_status set, a request is dropped exactly when answer_budget is 0 as it arrives. The sequencer
+    // sets the budget when out_ready falls with the egress idle (the output register and two waiting requests)
+    // and keeps requests away from the edges of the hold.
+    reg     exact_status = 1'b0;
+    integer answer_budget = -1;
+    integer drops_due = 0;
 
     // Throughput over saturated hops
     reg     measure_on = 1'b0;
@@ -234,6 +251,7 @@ module saimaa_demod_tb;
     endfunction
 
     task automatic clear_parser;
+        integer channel;
         begin
             words_accepted = 0;
             hop_open = 1'b0;
@@ -241,6 +259,8 @@ module saimaa_demod_tb;
             hops_cut = 0;
             words_dropped = 0;
             config_writes = 0;
+            for (channel = 0; channel < CHANNELS; channel = channel + 1)
+                pending_word[channel] = 12'd0;
             last_hop = 16'd0;
             header_count = 0;
             hops_complete = 0;
@@ -248,6 +268,7 @@ module saimaa_demod_tb;
             requests_done = 0;
             requests_skipped = 0;
             droppable_count = 0;
+            drops_due = 0;
             measured_hops = 0;
             back_to_back_hops = 0;
             window_valid = 1'b0;
@@ -280,6 +301,7 @@ module saimaa_demod_tb;
                     4'd2: begin
                         // Channel numbers reach 8B - 1 = 63 at the default B, so every 6-bit channel is taken.
                         config_writes = (config_writes + 1) % 65536;
+                        pending_word[word[21:16]] = word[11:0];
                     end
                     4'd3: begin
                         waiting = request_count - requests_done - requests_skipped;
@@ -289,9 +311,13 @@ module saimaa_demod_tb;
                         request_cut[request_count] = hops_cut;
                         request_dropped[request_count] = words_dropped;
                         request_config[request_count] = config_writes;
-                        request_droppable[request_count] = (waiting >= 2);
-                        if (waiting >= 2)
+                        request_droppable[request_count] = exact_status ? answer_budget == 0 : waiting >= 2;
+                        if (request_droppable[request_count])
                             droppable_count = droppable_count + 1;
+                        if (exact_status && answer_budget == 0)
+                            drops_due = drops_due + 1;
+                        if (answer_budget > 0)
+                            answer_budget = answer_budget - 1;
                         request_count = request_count + 1;
                     end
                     default: words_dropped = count_up(words_dropped);
@@ -348,7 +374,8 @@ module saimaa_demod_tb;
     integer    headers_sent = 0;
     integer    present_source = SOURCE_NONE;
     integer    inject_count = 0;
-    reg [32:0] inject_word [0:3];
+    reg [32:0] inject_word [0:7];
+    integer    inject_slot;
     integer    fe_cycle = 0;
     reg        ready_previous = 1'b1;
     reg        first_cycle_check = 1'b0;
@@ -386,9 +413,8 @@ module saimaa_demod_tb;
                 SOURCE_FILLER: if (filler_left > 0) filler_left = filler_left - 1;
                 SOURCE_INJECT: begin
                     inject_count = inject_count - 1;
-                    inject_word[0] = inject_word[1];
-                    inject_word[1] = inject_word[2];
-                    inject_word[2] = inject_word[3];
+                    for (inject_slot = 0; inject_slot < 7; inject_slot = inject_slot + 1)
+                        inject_word[inject_slot] = inject_word[inject_slot + 1];
                 end
                 default: ;
             endcase
@@ -402,7 +428,7 @@ module saimaa_demod_tb;
             present_source = SOURCE_NONE;
             in_valid <= 1'b0;
         end else if (drive_junk) begin
-            present(SOURCE_JUNK, FILLER_WORD);
+            present(SOURCE_JUNK, IGNORED_WORD);
         end else if (present_source == SOURCE_JUNK || present_source == SOURCE_FILLER && filler_left == 0) begin
             present_source = SOURCE_NONE;
             in_valid <= 1'b0;
@@ -420,7 +446,7 @@ module saimaa_demod_tb;
                     filler_left = FILLER_WORDS;
                 end
                 if (filler_left > 0)
-                    present(SOURCE_FILLER, FILLER_WORD);
+                    present(SOURCE_FILLER, {1'b1, 4'd2, 6'd0, 6'd0, 4'd0, pending_word[0]});
                 else
                     present(SOURCE_CASE, ingress_word[send_index]);
             end else begin
@@ -550,7 +576,6 @@ module saimaa_demod_tb;
     // Packet order after the release of out_ready, for the status meeting a frame
     integer packet_kind [0:15];
     integer packets_at_release = -1;
-    integer requests_at_third = 0;
 
     reg        hold_armed = 1'b0;
     reg        hold_armed_previous = 1'b0;
@@ -649,9 +674,10 @@ module saimaa_demod_tb;
             status_config = packet_word[3][15:0];
             status_received = status_received + 1;
 
-            // A third request while two wait may be dropped.
+            // A third request while two wait may be dropped, and must be in the exact runs.
             request = requests_done + requests_skipped;
-            while (request < request_count && request_tag[request] != status_tag && request_droppable[request]) begin
+            while (request < request_count && request_droppable[request]
+                   && (exact_status || request_tag[request] != status_tag)) begin
                 requests_skipped = requests_skipped + 1;
                 request = request + 1;
             end
@@ -752,8 +778,9 @@ module saimaa_demod_tb;
         end
         hold_armed_previous = out_valid && !out_ready;
 
-        // Word taken at this edge
-        if (out_valid && out_ready) begin
+        // Word taken at this edge. Before the first reset has acted the design holds whatever state it
+        // started in, so its port is not judged.
+        if (out_valid && out_ready && !(reset_watch_core && reset_edges < 3)) begin
             if ((^out_data) === 1'bx) begin
                 $display("ERROR %0t: egress data %h is unknown", $realtime, out_data);
                 count_error;
@@ -776,8 +803,6 @@ module saimaa_demod_tb;
             if (word_index == 4 || out_last) begin
                 if (packets_at_release >= 0 && packets_received - packets_at_release < 16)
                     packet_kind[packets_received - packets_at_release] = packet_status;
-                if (packets_at_release >= 0 && packets_received - packets_at_release == 2)
-                    requests_at_third = request_count;
                 if (word_index == 4) begin
                     if (packet_status)
                         check_status;
@@ -866,6 +891,22 @@ module saimaa_demod_tb;
         end
     endtask
 
+    task automatic wait_injected;
+        begin
+            while (inject_count > 0 || present_source == SOURCE_INJECT)
+                @(negedge core_clk);
+        end
+    endtask
+
+    // Every request that must be answered has been.
+    task automatic wait_answered;
+        begin
+            wait_injected;
+            while (requests_done < request_count - drops_due)
+                @(negedge core_clk);
+        end
+    endtask
+
     // Frames still due: wait until they have all left, or until the egress has been quiet for a while.
     task automatic drain(input integer quiet_cycles);
         integer quiet_from;
@@ -925,10 +966,10 @@ module saimaa_demod_tb;
                                  channel_next[channel]);
                         count_error;
                     end
-                if (hops_cut != case_count[2] || words_dropped - fillers != case_count[3]
-                    || config_writes != case_count[4] || last_hop != case_count[5][15:0]) begin
+                if (hops_cut != case_count[2] || words_dropped != case_count[3]
+                    || config_writes - fillers != case_count[4] || last_hop != case_count[5][15:0]) begin
                     $display("ERROR: case %0s: bench counted hops_cut %0d words_dropped %0d config_writes %0d last hop %h, model %0d %0d %0d %h",
-                             case_name, hops_cut, words_dropped - fillers, config_writes, last_hop, case_count[2],
+                             case_name, hops_cut, words_dropped, config_writes - fillers, last_hop, case_count[2],
                              case_count[3], case_count[4], case_count[5][15:0]);
                     count_error;
                 end
@@ -966,6 +1007,9 @@ module saimaa_demod_tb;
         begin
             fe_running = fe_starts;
             core_rst_n = 1'b0;
+            core_in_reset = 1'b1;
+            reset_watch_core = 1'b1;
+            reset_edges = 0;
             ready_mode = READY_HIGH;
             reset_watch_fe = fe_starts;
             ready_dropped = 1'b0;
@@ -976,6 +1020,8 @@ module saimaa_demod_tb;
             core_checks_on = 1'b1;
             wait_core(13);
             core_rst_n = 1'b1;
+            core_in_reset = 1'b0;
+            reset_rise_edge = reset_edges;
             ready_release = $realtime + 2.0 * core_period + 2.0 * fe_period;
             if (fe_starts)
                 fe_checks_on = 1'b1;
@@ -1000,6 +1046,9 @@ module saimaa_demod_tb;
     integer front_end;
     integer fe_edges;
     integer started;
+    integer index;
+    integer requests_seen;
+    integer hold_hops;
     real    symbol_cycles;
 
     initial begin : runs
@@ -1160,6 +1209,8 @@ module saimaa_demod_tb;
             end
 
             "overrun": begin
+                // out_ready is low for hold_cycles while sub-band 2 hops alone, and again from the first hop of the
+                // round until the whole case has been taken (or the header of hop hold_hops).
                 load_case("overrun");
                 deadline_cycle = 2 * case_words + 40000;
                 if (!$value$plusargs("hold_cycles=%d", hold_cycles))
@@ -1170,6 +1221,17 @@ module saimaa_demod_tb;
                 start_stream(case_words, 1'b0);
                 wait_core(hold_cycles);
                 ready_mode = READY_HIGH;
+                wait (header_count > ROUND_HOP);
+                @(negedge core_clk);
+                ready_mode = READY_LOW;
+                $display("overrun: out_ready low again at core cycle %0d", core_cycle);
+                if ($value$plusargs("hold_hops=%d", hold_hops))
+                    wait (header_count > hold_hops);
+                else
+                    wait_sent;
+                @(negedge core_clk);
+                ready_mode = READY_HIGH;
+                $display("overrun: out_ready high at core cycle %0d, after %0d hop headers", core_cycle, header_count);
                 run_case(0);
                 if (frames_received + frames_skipped > case_frames || status_overruns == 0) begin
                     $display("ERROR: no overrun seen, or frames out of account");
@@ -1186,38 +1248,74 @@ module saimaa_demod_tb;
             end
 
             "status_frame": begin
-                // out_ready falls when the frames' hop ends and rises once two frames and the requests of the next
-                // hop wait. The packet in the output register leaves first, then the two frames.
+                // Requests meet the egress idle with out_ready high, in pairs taken in consecutive cycles, so that
+                // the second can arrive as the first leaves the queue. Then five in a row with out_ready low: the
+                // first is held in the output register, two wait and two are dropped. Last, out_ready falls when the
+                // frames' hop ends and stays low while they decode and the next hop's requests arrive.
                 load_case("status");
                 deadline_cycle = 2 * case_words + 20000;
                 if (!$value$plusargs("hold_cycles=%d", hold_cycles))
                     hold_cycles = 1000;
+                exact_status = 1'b1;
                 power_up(1'b1);
                 start_stream(case_words, 1'b0);
+
+                // pairs, out_ready high
+                wait (hops_complete >= 1);
+                for (index = 0; index < 4; index = index + 1) begin
+                    inject({1'b1, 4'd3, 12'd0, PAIR_TAG + 16'd2 * index[15:0]});
+                    inject({1'b1, 4'd3, 12'd0, PAIR_TAG + 16'd2 * index[15:0] + 16'd1});
+                    wait_answered;
+                    wait_core(20 + 3 * index);
+                end
+
+                // five in a row, out_ready low
+                wait (hops_complete >= 3);
+                @(negedge core_clk);
+                ready_mode = READY_LOW;
+                answer_budget = 3;
+                wait_core(2);
+                for (index = 0; index < 5; index = index + 1)
+                    inject({1'b1, 4'd3, 12'd0, BURST_TAG + index[15:0]});
+                wait_injected;
+                wait_core(40);
+                ready_mode = READY_HIGH;
+                answer_budget = -1;
+                wait_answered;
+                if (drops_due != 2) begin
+                    $display("ERROR: the burst left %0d requests to drop, expected 2", drops_due);
+                    count_error;
+                end
+
+                // frames and requests, out_ready low
                 wait (hops_complete >= 6);
                 @(negedge core_clk);
                 ready_mode = READY_LOW;
+                answer_budget = 3;
                 started = request_count;
                 wait_core(hold_cycles);
+
+                // Release a few cycles after a request arrived, so that the next one comes after the two waiting
+                // requests have left.
+                requests_seen = request_count;
+                while (request_count == requests_seen)
+                    @(negedge core_clk);
+                wait_core(12);
                 packets_at_release = packets_received;
                 ready_mode = READY_HIGH;
+                answer_budget = -1;
                 hold_requests = request_count - started;
-                $display("status_frame: %0d requests arrived while out_ready was low", hold_requests);
+                $display("status_frame: %0d requests arrived while out_ready was low, %0d to drop in all",
+                         hold_requests, drops_due);
                 run_case(0);
-                if (hold_requests < 3 || packets_received - packets_at_release < 3) begin
+                if (hold_requests < 4 || packets_received - packets_at_release < 3) begin
                     $display("ERROR: the hold saw %0d requests and %0d packets after it", hold_requests,
                              packets_received - packets_at_release);
                     count_error;
-                end else if (packet_kind[1] != 0 || packet_kind[2] != 0) begin
-                    $display("ERROR: after the hold the packets were %0s, %0s, %0s; frames must go ahead of status",
+                end else if (packet_kind[0] != 1 || packet_kind[1] != 0 || packet_kind[2] != 0) begin
+                    $display("ERROR: after the hold the packets were %0s, %0s, %0s; expected the held status packet, then two frames",
                              packet_kind[0] ? "status" : "frame", packet_kind[1] ? "status" : "frame",
                              packet_kind[2] ? "status" : "frame");
-                    count_error;
-                end else if (packet_kind[0] != 0 && !in_range(requests_skipped, hold_requests - 3,
-                                                              requests_at_third - started - 3)) begin
-                    // One request leaves first and two wait; the rest of the hold's requests are dropped.
-                    $display("ERROR: %0d status requests dropped, expected %0d to %0d", requests_skipped,
-                             hold_requests - 3, requests_at_third - started - 3);
                     count_error;
                 end
             end
