@@ -35,7 +35,8 @@ set_keep_registers
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -effort high
+# The inner stages guide the equivalence check of the placed netlist and leave the netlist as it is.
+synthesize -effort high -stages $reports/stages
 report_results
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt
