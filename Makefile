@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/equiv.mk
 
 DESIGN := saimaa_demod
 BUILD := build/$(DESIGN)
@@ -15,6 +16,7 @@ SDC := constraints/flow.sdc constraints/clocks.sdc constraints/interface.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .PHONY: all synth floorplan place cts route finish gds views signoff early pictures clean FORCE
+.PHONY: equiv check-floorplan check-selftest xprop ci ci-signoff ci-model ci-early
 all: gds
 
 # CONTENT STAMPS
@@ -101,11 +103,95 @@ pictures:
 		fi; \
 	done
 
+# FLIGHT STEPPING
+# The ECO works on the base's routed database and writes the same file names into a folder of its own.
+FLIGHT := build/$(DESIGN)_flight
+FLIGHT_INPUTS := $(BUILD)/5_final.spef eco/flight.tcl tools/layout_options.tcl constraints/flight.sdc \
+	$(FLOW_COMMON) $(SDC)
+.PHONY: flight flight-gds flight-signoff
+
+$(BUILD)/flight.sum: $(BUILD)/5_final.odb FORCE
+	$(call stamp,flight,$< $(FLIGHT_INPUTS),$(LAYOUT_VERSION))
+$(BUILD)/flight_gds.sum: $(FLIGHT)/5_final.def FORCE
+	$(call stamp,flight_gds,$< flow/stream_gds.py,)
+
+$(FLIGHT)/5_final.odb $(FLIGHT)/5_final.def &: $(BUILD)/flight.sum
+	@mkdir -p $(FLIGHT)
+	RESULTS_DIR=$(FLIGHT) BASE_RESULTS=$(BUILD) $(call LAYOUT_RUN,eco/flight.tcl) > $(FLIGHT)/flight.log 2>&1
+flight: $(FLIGHT)/5_final.odb
+
+$(FLIGHT)/$(DESIGN).gds: $(BUILD)/flight_gds.sum
+	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)#' \
+		$(PLATFORM)/KLayout/asap7.lyt > $(FLIGHT)/asap7.lyt
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd tech=$(FLIGHT)/asap7.lyt -rd def_file=$(FLIGHT)/5_final.def \
+		-rd top=$(DESIGN) -rd "cell_gds=$(CELL_GDS)" -rd out=$@ -rd "allow_empty=fake.*" > $(FLIGHT)/gds.log 2>&1
+flight-gds: $(FLIGHT)/$(DESIGN).gds
+
 # SIGN-OFF
-signoff: gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+# Both steppings are judged even when the first fails, and either failure fails the target.
+signoff: gds flight-gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml; base=$$?; \
+	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml && exit $$base
+flight-signoff: flight-gds
+	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml
 early: place
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/2_place.def
+
+# EQUIVALENCE
+# The placed netlist, with its scan flops and chains, against the RTL.
+equiv: place
+	$(call EQUIV_RUN,$(DESIGN),$(BUILD)/2_place.v,$(BUILD)/stages,$(BUILD)/equiv,$(RTL))
+
+# OWN CHECKS
+CHECK_LEFS := $(foreach lef,$(STREAM_LEFS),--lef $(lef))
+check-floorplan: place
+	python3 checks/floorplan.py --def $(BUILD)/1_floorplan.def $(CHECK_LEFS) --settings flow/settings.tcl --no-scan
+	python3 checks/floorplan.py --def $(BUILD)/2_place.def $(CHECK_LEFS) --settings flow/settings.tcl
+check-selftest:
+	checks/selftest.sh
+xprop:
+	checks/xprop.sh --work build/checks/xprop
+
+# CI
+# Every item runs whatever the others gave, so that one run shows all failures. Items that need the
+# placed design count as failed without it, rather than start the flow again.
+CI_LOGS := build/ci
+SIGNOFF_JOBS ?= 8
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+CI_ITEMS := ci-signoff ci-model place equiv ci-early check-floorplan xprop check-selftest
+CI_AFTER_PLACE := equiv ci-early check-floorplan
+
+ci-signoff:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_checks
+ci-model:
+	python3 model/test_model.py
+ci-early: place
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(BUILD)/2_place.def --out build/signoff/ci_early
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@passed=0; failed=0; placed=1; \
+	for item in $(CI_ITEMS); do \
+		log=$(CI_LOGS)/$$item.log; \
+		start=$$(date +%s); \
+		if [ $$placed -eq 0 ] && echo " $(CI_AFTER_PLACE) " | grep -q " $$item "; then \
+			echo "not run, because the flow stopped before placement" > $$log; status=1; \
+		else \
+			$(MAKE) --no-print-directory $$item > $$log 2>&1; status=$$?; \
+		fi; \
+		seconds=$$(( $$(date +%s) - start )); \
+		if [ $$status -eq 0 ]; then \
+			passed=$$((passed + 1)); \
+			printf "PASS  %-16s %5d s\n" $$item $$seconds; \
+		else \
+			failed=$$((failed + 1)); \
+			if [ $$item = place ]; then placed=0; log=$$(ls -t $(BUILD)/*.log | head -n 1); fi; \
+			printf "FAIL  %-16s %5d s  %s\n" $$item $$seconds $$log; \
+			tail -n 15 $$log | sed 's/^/      /'; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # The run log stays, because the run records are written from it.
 clean:

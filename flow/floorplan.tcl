@@ -5,7 +5,13 @@ read_physical
 read_timing ss
 read_verilog $::env(NETLIST)
 link_design $design
+
+# The timer only warns where a constraint names a port, pin or clock that the design lacks, so any
+# warning while the constraints are read stops the flow.
+utl::teeStringBegin
 read_sdc $flow_sdc
+set sdc_messages [utl::teeStringEnd]
+if {[regexp -line {^\[WARNING } $sdc_messages]} { error "$flow_sdc gave warnings, see above" }
 setup_parasitics
 set_thread_count $threads
 

@@ -1,0 +1,195 @@
+Flight stepping ECO
+===================
+
+Saimaa-DEMOD is delivered in two steppings from one RTL. The ground-demonstrator
+stepping is the layout that the flow builds. The flight stepping is that signed-off
+layout with a small ECO on top, made for two tighter targets from the radiation and
+aging review:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - ground demonstrator
+     - flight
+   * - hold uncertainty at SS and FF
+     - 5 ps
+     - 10 ps
+   * - max transition on data nets
+     - 160 ps
+     - 120 ps
+
+Every other target is the same in both steppings: setup WNS >= 0 at SS with 5% OCV
+and 30 ps setup uncertainty, 80 ps on clock nets, core_clk insertion delay <= 350
+ps, SLVT <= 28% of cells, hold buffers <= 10% of cell area, IR drop, DRC and LVS.
+The flight stepping must also keep the clock tree, the macros and the flops where
+they are, change at most 3% of the cells, and stay equivalent to the frozen RTL.
+
+Constraints
+-----------
+
+``constraints/flight.sdc`` reads the ground stepping's file for the mode and then
+sets the two flight values. At sign-off the mode names ``constraints/func.sdc`` or
+``constraints/shift.sdc`` in the variable ``flight_base_sdc``. Without it the file
+reads ``constraints/flow.sdc``, whose ``scan_en`` is free, so that the ECO repairs
+shift and functional hold paths together, as the flow does. The 80 ps limit on
+clock paths is the base file's own and stays.
+
+The locked sign-off limits hold every configuration to 5 ps of hold uncertainty
+and 160 ps of slew, and they cannot be tightened by a later entry. The flight
+values therefore live only in the SDC. The slack check times hold with the SDC's
+uncertainty, and the electrical check holds slew to the SDC's limit. Note that the
+sign-off configuration cannot tell a flight SDC from a base one, so its modes must
+name ``constraints/flight.sdc``.
+
+How the ECO works
+-----------------
+
+``eco/flight.tcl`` runs in the layout tool on the base's ``5_final.odb``:
+
+- The database is opened at SS and FF with the flight constraints and the base's
+  extracted SPEF, with propagated clocks and the port budgets at the mean clock
+  arrival.
+- Fill is removed. Every remaining instance is then locked in place, and
+  registers, clock gates, clock buffers and macros are also marked dont-touch, so
+  that the tree and its sinks keep their masters.
+- Global routing starts an incremental session. ``repair_design`` repairs data
+  slew with a 10% margin (108 ps). ``repair_timing -hold`` then repairs hold at
+  both corners with a 5 ps margin over the 10 ps uncertainty. Input ports get
+  15 ps more during the repair, as in the flow.
+- New and resized cells are legalized while the base cells stay locked. The base
+  cells take back their own status afterwards.
+- Global routing closes the session, and the detailed router routes the changed
+  nets and keeps the other wires. Antennas are checked, fill is laid again and
+  the supplies are connected.
+- The script extracts the layout, reports timing, and counts the cells added,
+  resized and removed against the base. It stops with an error before it writes
+  anything if the budget is exceeded. Otherwise it writes ``5_final.odb``,
+  ``.def``, ``.v``, ``.pg.v`` and ``.spef`` into ``build/saimaa_demod_flight/``.
+
+The hold repair only pads the ends that miss the margin. By default the layout
+tool also pads ends that already meet it once one end misses, which took 1,157
+buffers on this base for 9 ends that missed. The option that turns this off is
+kept with the tool's other settings in ``tools/``.
+
+Margins
+~~~~~~~
+
+The layout tool and sign-off extract the same routes differently. On the path from
+``u_viterbi.u_acs_array.g_state[24].u_acs.decision`` to
+``u_viterbi.u_surv0.u_macro/wd_in[24]`` the layout tool reads 8.0 ps of FF hold
+slack with 10 ps of uncertainty, and sign-off reads 3.9 ps. The data arrives
+3.3 ps earlier at sign-off and the SRAM clock 0.8 ps later. A 5 ps hold margin
+covers that gap. The 10% slew margin leaves 12 ps between the worst data pin
+(108 ps) and the 120 ps limit.
+
+Budget
+~~~~~~
+
+The base has 45,844 placed cells, without macros, taps, fill and decap. The ECO
+may add or resize 3% of them, which is 1,375 cells. Cells that the ECO removes
+are counted and printed but do not use the budget. Sign-off checks the same share
+as the goal ``flight_changed_cells_pct``, from its own ``cells_added``,
+``cells_resized`` and ``placed_cells``.
+
+Results
+-------
+
+The flight column is from sign-off on the flight layout with the flight
+constraints (``signoff run --only timing,layout,frozen,equiv,goals``). Sign-off
+did not time the base with them, so the base column takes the base's own sign-off
+slack less the extra 5 ps of hold uncertainty, and the worst data transition that
+it reported. The insertion delay, hold-buffer and SLVT figures are from the
+project checks, run on both final DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - ground demonstrator, flight SDC
+     - flight
+   * - hold slack, SS
+     - >= 0
+     - +15.8 ps
+     - +15.8 ps
+   * - hold slack, TT
+     - >= 0
+     - +10.1 ps
+     - +10.3 ps
+   * - hold slack, FF
+     - >= 0
+     - +3.9 ps
+     - +3.9 ps
+   * - max data transition, SS
+     - 120 ps
+     - 118 ps
+     - 108.2 ps
+   * - setup WNS, SS
+     - >= 0
+     - +31.1 ps
+     - +31.1 ps
+   * - cells added / resized
+     - 3% (1,375)
+     - \-
+     - 17 / 0 (0.04%)
+   * - cells moved or removed
+     - 0
+     - \-
+     - 0 / 0
+   * - hold-buffer share of cell area
+     - 10%
+     - 4.76%
+     - 4.77%
+   * - SLVT share of cells
+     - 28%
+     - 6.19%
+     - 6.19%
+   * - core_clk insertion delay
+     - 350 ps
+     - 322.5 ps
+     - 322.5 ps
+   * - router violations
+     - 0
+     - 0
+     - 0
+   * - IR drop, VDD / VSS
+     - 2%
+     - 2.65% / 2.52%
+     - 2.65% / 2.52%
+
+The 17 cells are 8 buffers on the nets that were over 108 ps and 9 hold buffers.
+The worst FF hold end at sign-off is the SRAM input above, which met the 5 ps
+margin in the layout tool and so was left as it was. It keeps +3.9 ps.
+
+The base already met both flight targets, because its flow repairs data slew to
+120 ps and hold to 10 ps over the base uncertainty. The ECO adds the margins
+above.
+
+Running
+-------
+
+``make flight`` runs the ECO on the base's routed database and ``make
+flight-gds`` streams its GDS. Both are redone only when the content of their
+inputs changes. ``make flight-signoff`` runs sign-off on the flight stepping alone.
+``make signoff`` builds both steppings and runs sign-off on both, and fails if
+either fails.
+
+Open items
+----------
+
+IR drop fails in both steppings with the same figures: 2.65% on VDD at
+``u_corner_turn.u_ram_b0`` and 2.52% on VSS at ``u_corner_turn.u_ram_a1``,
+against 2%. Power is 61.65 mW in both. The ECO adds 17 buffers, so the cause
+lies in the base grid around the corner-turn SRAMs and its fix belongs to the
+base, which the ECO will then follow.
+
+What was not run
+----------------
+
+- The full sign-off of the flight stepping. Only the timing, layout, frozen,
+  equiv and goals groups were run on it. The bench, gatesim, rtl, structure,
+  crossings, drc and lvs checks, and the scan shift simulation, were not run on
+  the flight netlist, so the bench goals were not measured for it.
+- The figures on paths into the SRAMs rest on their typical-only views and are
+  estimates.
