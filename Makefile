@@ -131,7 +131,11 @@ flight-gds: $(FLIGHT)/$(DESIGN).gds
 # Both steppings are judged even when the first fails, and either failure fails the target.
 signoff: gds flight-gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml; base=$$?; \
-	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml && exit $$base
+	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml; flight=$$?; \
+	$(MAKE) --no-print-directory checks; own=$$?; \
+	$(MAKE) --no-print-directory checks CHECK_BUILD=$(FLIGHT); own_flight=$$?; \
+	$(MAKE) --no-print-directory xprop; xprop=$$?; \
+	[ $$base -eq 0 ] && [ $$flight -eq 0 ] && [ $$own -eq 0 ] && [ $$own_flight -eq 0 ] && [ $$xprop -eq 0 ]
 flight-signoff: flight-gds
 	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml
 early: place
@@ -151,6 +155,27 @@ check-selftest:
 	checks/selftest.sh
 xprop:
 	checks/xprop.sh --work build/checks/xprop
+
+# FINISHED-LAYOUT CHECKS
+# The targets that the sign-off command does not measure, on either stepping's finished layout:
+# make checks, or make checks CHECK_BUILD=build/saimaa_demod_flight.
+CHECK_BUILD ?= $(BUILD)
+CHECK_LIBS := --lib '$(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*' \
+	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,--lib $(PLATFORM)/lib/NLDM/$(macro).lib)
+CHECK_TIMING = --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) $(CHECK_LIBS) --spef $(CHECK_BUILD)/5_final.spef \
+	--sdc constraints/func.sdc
+CHECK_MODELS := $(foreach model,$(wildcard rtl/macros/*.v),--model $(model))
+.PHONY: checks
+checks:
+	@failed=0; \
+	python3 checks/floorplan.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) --settings flow/settings.tcl || failed=1; \
+	checks/insertion_delay.tcl $(CHECK_TIMING) || failed=1; \
+	checks/clock_transition.tcl $(CHECK_TIMING) || failed=1; \
+	python3 checks/vt_share.py $(CHECK_BUILD)/5_final.v || failed=1; \
+	python3 checks/hold_buffers.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) || failed=1; \
+	checks/scan_shift.sh --netlist $(CHECK_BUILD)/5_final.v $(CHECK_LEFS) $(CHECK_MODELS) \
+		--work $(CHECK_BUILD)/scan_shift || failed=1; \
+	[ $$failed -eq 0 ]
 
 # CI
 # Every item runs whatever the others gave, so that one run shows all failures. Items that need the
