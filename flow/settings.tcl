@@ -53,12 +53,14 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
+# M7 and M8 straps stand at a third of the M9 pitch, because at 21.6 um one M7 strap per net fed the
+# whole corner-turn column (four SRAMs at 3 mW each) and its drop reached 2.65%.
 set m7_width 0.544
 set m7_spacing 0.5
-set m7_pitch 21.6
+set m7_pitch 7.2
 set m8_width 1.6
 set m8_spacing 2.0
-set m8_pitch 21.6
+set m8_pitch 7.2
 set m9_width 1.6
 set m9_spacing 2.0
 set m9_pitch 21.6
