@@ -102,6 +102,9 @@ pictures:
 				$(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture_$$stage.log 2>&1 || exit 1; \
 		fi; \
 	done
+	# The README's small picture of the routed layout, 0.4 um a pixel.
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/5_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 \
+		$(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture_readme.log 2>&1
 
 # FLIGHT STEPPING
 # The ECO works on the base's routed database and writes the same file names into a folder of its own.

@@ -10,4 +10,6 @@ foreach net [[ord::get_db_block] getNets] {
         foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
     }
 }
-save_image -resolution 0.15 $::env(PICTURE_PNG)
+set resolution 0.15
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution $::env(PICTURE_PNG)

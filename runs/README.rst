@@ -81,6 +81,16 @@ macros' 6,691 um2. ``-`` means the stage does not measure the column.
      - 45,844
      - 7,118
      - ``r06_freeze.rst``
+   * - r07
+     - whole sign-off
+     - +27.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 45,776
+     - 7,113
+     - ``r07_ir_drop.rst``
 
 Function runs of the sign-off command:
 
@@ -99,6 +109,18 @@ Function runs of the sign-off command:
      - coverage, mutants
      - coverage pass; mutants 24 of 30 and 13 of 20, under the bars
      - ``s02_mutants.rst``
+   * - s03
+     - whole sign-off of r06
+     - 27 passed; ir and record failed
+     - ``r07_ir_drop.rst``
+   * - s04
+     - whole sign-off of r07, stopped
+     - lvs failed on a GDS streamed before the new grid
+     - ``r07_ir_drop.rst``
+   * - s05
+     - whole sign-off of r07, recorded
+     - SIGNOFF PASS, 28 passed
+     - ``s05_signoff_base.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
