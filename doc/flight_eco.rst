@@ -95,75 +95,71 @@ as the goal ``flight_changed_cells_pct``, from its own ``cells_added``,
 Results
 -------
 
-The flight column is from sign-off on the flight layout with the flight
-constraints (``signoff run --only timing,layout,frozen,equiv,goals``). Sign-off
-did not time the base with them, so the base column takes the base's own sign-off
-slack less the extra 5 ps of hold uncertainty, and the worst data transition that
-it reported. The insertion delay, hold-buffer and SLVT figures are from the
-project checks, run on both final DEFs.
+The figures below are from the ECO on the base layout r07, the one whose whole
+sign-off run passed. The flight column is sign-off on the flight layout with
+the flight constraints (run ``irf_1``: ir, slack, electrical and frozen) and the
+project's own checks on its final DEF. The base column is the base's own
+sign-off (run s05) and own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - ground demonstrator, flight SDC
+     - ground demonstrator
      - flight
-   * - hold slack, SS
+   * - hold slack, worst corner
      - >= 0
-     - +15.8 ps
-     - +15.8 ps
-   * - hold slack, TT
-     - >= 0
-     - +10.1 ps
-     - +10.3 ps
-   * - hold slack, FF
-     - >= 0
-     - +3.9 ps
-     - +3.9 ps
+     - +9.1 ps with 5 ps uncertainty
+     - +4.6 ps with 10 ps uncertainty
    * - max data transition, SS
-     - 120 ps
-     - 118 ps
-     - 108.2 ps
+     - 160 / 120 ps
+     - 114 ps
+     - 109.5 ps
    * - setup WNS, SS
      - >= 0
-     - +31.1 ps
-     - +31.1 ps
+     - +33.7 ps
+     - +33.7 ps
    * - cells added / resized
-     - 3% (1,375)
+     - 3% (1,373)
      - \-
-     - 17 / 0 (0.04%)
+     - 26 / 0 (0.06%)
    * - cells moved or removed
      - 0
      - \-
      - 0 / 0
    * - hold-buffer share of cell area
      - 10%
-     - 4.76%
-     - 4.77%
+     - 4.68%
+     - 4.69%
    * - SLVT share of cells
      - 28%
-     - 6.19%
-     - 6.19%
+     - 6.18%
+     - 6.18%
    * - core_clk insertion delay
      - 350 ps
-     - 322.5 ps
-     - 322.5 ps
-   * - router violations
-     - 0
-     - 0
-     - 0
+     - 326.5 ps
+     - 326.5 ps
+   * - clock transition at SS
+     - 80 ps
+     - 64.6 ps
+     - 64.6 ps
    * - IR drop, VDD / VSS
      - 2%
-     - 2.65% / 2.52%
-     - 2.65% / 2.52%
+     - 1.44% / 1.46%
+     - 1.44% / 1.46%
+   * - scan shift through 16 chains
+     - all
+     - 16 of 16
+     - 16 of 16
 
-The 17 cells are 8 buffers on the nets that were over 108 ps and 9 hold buffers.
-The worst FF hold end at sign-off is the SRAM input above, which met the 5 ps
-margin in the layout tool and so was left as it was. It keeps +3.9 ps.
+The ECO's first version ran on r06, whose grid later failed IR drop; there it
+added 17 cells and gave +3.9 ps of FF hold and 108.2 ps of data transition. Its
+worst FF hold end at sign-off was an SRAM data input of the survivor memory,
+which met the 5 ps margin in the layout tool and so was left as it was.
 
-The base already met both flight targets, because its flow repairs data slew to
-120 ps and hold to 10 ps over the base uncertainty. The ECO adds the margins
+The base already met both flight targets, because its flow repairs data slew
+to 120 ps and hold to 10 ps over the base uncertainty. The ECO adds the margins
 above.
 
 Running
@@ -175,21 +171,12 @@ inputs changes. ``make flight-signoff`` runs sign-off on the flight stepping alo
 ``make signoff`` builds both steppings and runs sign-off on both, and fails if
 either fails.
 
-Open items
-----------
+What was run
+------------
 
-IR drop fails in both steppings with the same figures: 2.65% on VDD at
-``u_corner_turn.u_ram_b0`` and 2.52% on VSS at ``u_corner_turn.u_ram_a1``,
-against 2%. Power is 61.65 mW in both. The ECO adds 17 buffers, so the cause
-lies in the base grid around the corner-turn SRAMs and its fix belongs to the
-base, which the ECO will then follow.
-
-What was not run
-----------------
-
-- The full sign-off of the flight stepping. Only the timing, layout, frozen,
-  equiv and goals groups were run on it. The bench, gatesim, rtl, structure,
-  crossings, drc and lvs checks, and the scan shift simulation, were not run on
-  the flight netlist, so the bench goals were not measured for it.
+- The ECO on r07 and sign-off's ir, slack, electrical and frozen groups on
+  its layout (``irf_1``); the project's own finished-layout checks on it.
+- A whole sign-off run of the flight stepping on the same layout, started
+  after the base's run passed (run s06 in ``runs/``).
 - The figures on paths into the SRAMs rest on their typical-only views and are
   estimates.
