@@ -176,7 +176,9 @@ What was run
 
 - The ECO on r07 and sign-off's ir, slack, electrical and frozen groups on
   its layout (``irf_1``); the project's own finished-layout checks on it.
-- A whole sign-off run of the flight stepping on the same layout, started
-  after the base's run passed (run s06 in ``runs/``).
+- A whole sign-off run of the flight stepping on the same layout (run s06 in
+  ``runs/``): 29 checks passed, including frozen, equiv, rtl, gatesim, drc,
+  lvs and goals; ``record`` failed because the run was not started with
+  ``--record``. The flight stepping is signed off only after a run with it.
 - The figures on paths into the SRAMs rest on their typical-only views and are
   estimates.

@@ -121,6 +121,10 @@ Function runs of the sign-off command:
      - whole sign-off of r07, recorded
      - SIGNOFF PASS, 28 passed
      - ``s05_signoff_base.rst``
+   * - s06
+     - whole sign-off of the flight ECO of r07
+     - 29 passed; record failed (run without ``--record``)
+     - ``s06_signoff_flight.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
