@@ -243,9 +243,9 @@ Bit d[i] sits at bit ``i - 32k + 6`` of word k for k > 0, and at bit i of word 0
 
 Frames and status packets are never interleaved. The egress picks the next
 packet only when the previous one has left; if a frame and a status packet are
-both waiting, the frame goes first. Frames of one channel leave in the order in
-which they completed; frames of different channels leave in the order in which
-their last metric word was written.
+both waiting, the frame goes first. Frames leave in the order in which the
+decoder takes them from the ready queue (see Frames and deinterleaving), so the
+frames of one channel leave in the order in which they completed.
 
 Signal processing
 -----------------
@@ -392,14 +392,19 @@ Frames and deinterleaving
 
 A frame is 256 metrics, 16 metric words. Each channel has a frame pointer: the
 word position wp (0 to 15) of the next word, the frame half h (0 or 1) that the
-frame is written to, and a flag that the frame in progress is whole. After reset
-wp = 0, h = 0 and the flag is set.
+frame is written to, a flag that the frame in progress is whole, and the number
+of words that the channel's current hop has written. After reset wp = 0, h = 0,
+the flag is set and the count is 3.
 
 - Hop start. The frame epoch e of a hop header sets the expected position
   ``(3 * e) mod 16`` of the first word of the hop for every channel of the
-  sub-band. If a channel's wp differs, wp takes the expected value, and the flag
-  is set only if that value is 0. A stream of hops with epochs 0, 1, 2, ... 15,
-  0, ... keeps the frames aligned, three frames in 16 hops.
+  sub-band. If a channel's wp differs, or its previous hop wrote fewer than
+  three words (a cut hop), wp takes the expected value, and the flag is set
+  only if that value is 0. The count then restarts at 0. A stream of hops with
+  epochs 0, 1, 2, ... 15, 0, ... keeps the frames aligned, three frames in 16
+  hops. A cut hop always breaks the frame in progress, even where a later
+  epoch happens to match wp, because the words that it left out belong to
+  another part of the sent stream.
 - Word write. A metric word of channel c goes to frame half h at position wp:
   metric position ``p = 16 * wp + nibble`` is stored in bank ``p[7:5]``, word
   address ``{c, h, p[4]}``, nibble ``p[3:0]``. If the frame in half h of channel c
@@ -413,8 +418,11 @@ wp = 0, h = 0 and the flag is set.
   (c, h) joins the ready queue and h toggles; otherwise h is kept. wp returns to
   0 and the flag is set.
 
-The ready queue serves frames in completion order. It holds up to two frames a
-channel, one a half.
+The ready queue holds up to two frames a channel, one a half. The decoder takes
+the oldest waiting frame of the current sub-band, if there is one, and otherwise
+the oldest waiting frame. The current sub-band is that of the last channel
+whose pointer met a hop start. Only the current sub-band's channels write
+words, so its frames are the ones that an overwrite can reach.
 
 The decoder reads trellis input k (0 to 255) of a frame from metric position
 ``q = alpha * k`` in GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1
@@ -480,7 +488,9 @@ frames gather in the ready queue. A frame is lost only by the overrun rule
 above, when its channel starts to overwrite it, and it is never sent mixed with
 another. With one sub-band hopping continuously, ``out_ready`` can be held low
 for 2,700 cycles before the first frame can be dropped; with the eight
-sub-bands in turn, 22,000 cycles.
+sub-bands in turn, 22,000 cycles. While ``out_ready`` stays high no frame is
+dropped, whatever the order of the hops, as long as the ingress keeps to its
+stated rate. The plan derives this bound.
 
 FIFO
 ----

@@ -212,8 +212,8 @@ from a register.
 
    * - stage
      - cycles
-   * - last word written to frame ready, decoder start
-     - 2
+   * - last word written to frame ready, pick registered, decoder start
+     - 3
    * - metric read: address, SRAM, nibble and bank select, branch metric
      - 3
    * - ACS
@@ -223,7 +223,34 @@ from a register.
    * - four words through the egress register
      - 5
    * - total without contention
-     - 261 (limit 270)
+     - 262 (limit 270)
+
+The single_frame run measures 264 cycles, because the egress register and the
+bench's sampling of the last word add two cycles to the sum.
+
+Ready queue order
+~~~~~~~~~~~~~~~~~
+
+The ready queue holds 128 entries, two a channel, and keeps them oldest
+first. Each cycle it registers a pick: the oldest frame of the current
+sub-band (the sub-band whose hop is being written) if there is one, else the
+oldest frame. A frame leaves from the middle of the queue the same way as on
+an overrun removal, and the pick is withheld for one cycle after any entry
+leaves, because it may name that entry.
+
+With ``out_ready`` high this order drops no frame for any order of hops. Take
+a frame f of sub-band S that completes in hop H. Its channel reaches it again
+only with the 17th word after it, which is written in hop H + 5 at the
+earliest, so S has at least five hops of writes in between, about 3,240 cycles
+at the stated ingress rate (2,900 with the FIFO never empty). Only S's hops
+bring the overwrite nearer, and during them S's frames go first. Ahead of f
+stand at most 14 older frames of S (two for each other channel), and at each
+of at most six hop starts of S one frame of another sub-band may be in
+progress. With a backlog the decoder ends a frame every 129 to 134 cycles
+(``repeat_hops`` run), so f has been read within 21 x 134 = 2,814 cycles of S's
+hops. In completion order f could wait behind
+every older frame of all sub-bands, up to 63 of them, which is the case that
+the ``repeat_hops`` run shows.
 
 Front-end latency
 ~~~~~~~~~~~~~~~~~

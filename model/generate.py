@@ -133,7 +133,7 @@ def malformed():
     for slot in range(6, 11):
         case.hop(6, slot)
 
-    # sub-band 1: a cut hop whose two whole metric words land in a whole frame
+    # sub-band 1: a cut hop, then epochs whose first word matches the pointer
     for slot in range(3):
         case.hop(1, slot)
     case.hop(1, 3, data_words=400)
@@ -145,8 +145,8 @@ def malformed():
     case.info.append("Sub-band 6 has slot 3 cut after 300 data words, an empty hop at slot 4 and a long hop at slot 5, "
                      "then clean hops 6 to 10. Frame 1 of its channels decodes.")
     case.info.append("Sub-band 1 has slots 0 to 2 and slot 3 cut after 400 data words (two whole metric words), "
-                     "then epochs 9 and 10, which continue at word 11 with the flag kept. "
-                     "Its frames mix two parts of the stream and are not expected to decode.")
+                     "then epochs 9 and 10, which start at word 11 where the pointer stands. The cut hop breaks "
+                     "the frame, so sub-band 1 completes no frame.")
     case.clean = set(range(48, 56))
     return case
 

@@ -9,6 +9,7 @@ SYMBOLS_PER_HOP = 16
 METRICS_PER_HOP = 48
 FRAME_METRICS = 256
 FRAME_WORDS = 16
+HOP_WORDS_PER_CHANNEL = METRICS_PER_HOP // 16
 DATA_BITS = 122
 TAIL_BITS = 6
 TRELLIS_STEPS = 128
@@ -425,19 +426,23 @@ class Deinterleaver:
         self.position = [0] * channels
         self.half = [0] * channels
         self.whole = [True] * channels
+        self.hop_words = [HOP_WORDS_PER_CHANNEL] * channels
         self.ready = []
 
+    # A cut hop breaks the frame even where a later epoch happens to match the pointer.
     def align(self, channel, epoch):
         expected = (3 * epoch) % FRAME_WORDS
-        if self.position[channel] != expected:
+        if self.position[channel] != expected or self.hop_words[channel] != HOP_WORDS_PER_CHANNEL:
             self.position[channel] = expected
             self.whole[channel] = expected == 0
+        self.hop_words[channel] = 0
 
     def write(self, channel, value):
         position = self.position[channel]
         half = self.half[channel]
         address = 4 * channel + 2 * half + (position & 1)
         self.banks[position >> 1][address] = value
+        self.hop_words[channel] += 1
 
         if position == FRAME_WORDS - 1:
             if self.whole[channel]:

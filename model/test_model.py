@@ -354,13 +354,13 @@ def check_pointers(deinterleaver_class):
     if unit.ready != [(3, 0)]:
         failures.append(f"epochs 10 to 15: ready {unit.ready}")
 
-    # a hop of two words followed by epoch e + 6 keeps the frame whole
+    # a hop of two words followed by epoch 9, whose position matches the pointer, breaks the frame
     unit = deinterleaver_class(64)
     for epoch, count in ((0, 3), (1, 3), (2, 3), (3, 2), (9, 3), (10, 3)):
         unit.align(7, epoch)
         for _ in range(count):
             unit.write(7, 0)
-    if unit.ready != [(7, 0)]:
+    if unit.ready != []:
         failures.append(f"cut hop then epoch 9: ready {unit.ready}")
 
     # a realignment to a nonzero word loses the frame
@@ -378,6 +378,12 @@ class DeinterleaverAlwaysWhole(model.Deinterleaver):
     def align(self, channel, epoch):
         super().align(channel, epoch)
         self.whole[channel] = True
+
+
+class DeinterleaverBlindToCutHops(model.Deinterleaver):
+    def align(self, channel, epoch):
+        self.hop_words[channel] = model.HOP_WORDS_PER_CHANNEL
+        super().align(channel, epoch)
 
 
 # EGRESS WORDS
@@ -429,6 +435,8 @@ CHECKS = [
     ("metric words of cut hops", check_cut_words, model.symbol_pairs, pairs_one_block_early,
      "a two-symbol block one block early"),
     ("frame pointers", check_pointers, model.Deinterleaver, DeinterleaverAlwaysWhole, "the flag never cleared"),
+    ("frame pointers after a cut hop", check_pointers, model.Deinterleaver, DeinterleaverBlindToCutHops,
+     "cut hops not seen"),
     ("egress word format", check_egress, model.frame_words, egress_without_offset, "words 1 to 3 unshifted"),
 ]
 

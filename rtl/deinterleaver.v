@@ -105,7 +105,7 @@ module deinterleaver #(
     wire [7:0]   read_address;
     wire [511:0] bank_data;
     wire         start;
-    wire [6:0]   ready_key;
+    wire [6:0]   pick_key;
     wire         stream_hit;
 
     bank_reader u_reader (
@@ -113,7 +113,7 @@ module deinterleaver #(
         .rst          (rst),
         .scan_en      (scan_en),
         .start        (start),
-        .start_key    (ready_key),
+        .start_key    (pick_key),
         .drop_set     (stream_hit),
         .read_active  (read_active),
         .read_last    (read_last),
@@ -140,7 +140,7 @@ module deinterleaver #(
     // read cycle is left whole.
     wire [6:0] head_key = head_address[7:1];
     wire       queue_hit;
-    wire       ready_valid;
+    wire       pick_valid;
 
     assign stream_hit = head_fresh & read_active & ~read_last & (read_key == head_key);
 
@@ -151,25 +151,45 @@ module deinterleaver #(
             ev_overrun <= head_fresh & (queue_hit | (stream_hit & ~read_dropped));
     end
 
+    // Every write into a frame being read, short of its last pair, must have
+    // marked the frame dropped.
+    always @(posedge clk) begin
+        if (!rst && issue && read_active && !read_last && (head_key == read_key))
+            assert (read_dropped || stream_hit);
+    end
+
+    // CURRENT SUB-BAND
+    // Only the sub-band whose hop is being written can overwrite a waiting
+    // frame, so its frames go to the decoder first.
+    reg [2:0] current_subband;
+
+    always @(posedge clk) begin
+        if (rst)
+            current_subband <= 3'd0;
+        else if (pack_align)
+            current_subband <= pack_channel / BINS_PER_SUBBAND;
+    end
+
     // READY QUEUE
     // A frame starts only when the write queue head is not being checked, so
     // a removal and a start never meet in one cycle.
-    assign start = ready_valid & vit_accept & ~read_active & ~head_fresh;
+    assign start = pick_valid & vit_accept & ~read_active & ~head_fresh;
 
     ready_queue #(
         .BINS_PER_SUBBAND (BINS_PER_SUBBAND)
     ) u_ready_queue (
-        .clk        (clk),
-        .rst        (rst),
-        .scan_en    (scan_en),
-        .push       (issue & head_push),
-        .push_key   (head_key),
-        .pop        (start),
-        .remove     (head_fresh),
-        .remove_key (head_key),
-        .remove_hit (queue_hit),
-        .head_valid (ready_valid),
-        .head_key   (ready_key)
+        .clk            (clk),
+        .rst            (rst),
+        .scan_en        (scan_en),
+        .push           (issue & head_push),
+        .push_key       (head_key),
+        .pop            (start),
+        .remove         (head_fresh),
+        .remove_key     (head_key),
+        .prefer_subband (current_subband),
+        .remove_hit     (queue_hit),
+        .pick_valid     (pick_valid),
+        .pick_key       (pick_key)
     );
 
     // BANK PORTS

@@ -18,29 +18,38 @@ module frame_pointers #(
     localparam CHANNELS = 8 * BINS_PER_SUBBAND;
 
     // CURRENT ROW
-    wire [6*CHANNELS-1:0] rows;
-    wire [5:0] row = rows[6 * pack_channel +: 6];
-    wire [3:0] position = row[5:2];
+    wire [8*CHANNELS-1:0] rows;
+    wire [7:0] row = rows[8 * pack_channel +: 8];
+    wire [3:0] position = row[7:4];
+    wire [1:0] hop_words = row[3:2];
     wire       half = row[1];
     wire       whole = row[0];
 
     // UPDATE
-    // A hop start that moves the pointer marks the frame as cut, unless it
-    // moves it to a frame boundary.
+    // A hop start that moves the pointer, or follows a cut hop, marks the
+    // frame as broken unless it starts at a frame boundary. A cut hop counts
+    // even where the new epoch matches the pointer, because the words that
+    // it left out belong to another part of the sent stream.
     reg [3:0] position_next;
+    reg [1:0] hop_words_next;
     reg       half_next;
     reg       whole_next;
 
     always @(*) begin
         position_next = position;
+        hop_words_next = hop_words;
         half_next = half;
         whole_next = whole;
-        if (pack_align && (position != pack_position)) begin
-            position_next = pack_position;
-            whole_next = (pack_position == 4'd0);
+        if (pack_align) begin
+            hop_words_next = 2'd0;
+            if ((position != pack_position) || (hop_words != 2'd3)) begin
+                position_next = pack_position;
+                whole_next = (pack_position == 4'd0);
+            end
         end
         if (pack_word_valid) begin
             position_next = position + 4'd1;
+            hop_words_next = hop_words + 2'd1;
             if (position == 4'd15) begin
                 half_next = half ^ whole;
                 whole_next = 1'b1;
@@ -65,6 +74,7 @@ module frame_pointers #(
 
             wire       row_clk;
             reg  [3:0] position_q;
+            reg  [1:0] hop_words_q;
             reg        half_q;
             reg        whole_q;
 
@@ -78,16 +88,18 @@ module frame_pointers #(
             always @(posedge row_clk) begin
                 if (rst) begin
                     position_q <= 4'd0;
+                    hop_words_q <= 2'd3;
                     half_q <= 1'b0;
                     whole_q <= 1'b1;
                 end else begin
                     position_q <= position_next;
+                    hop_words_q <= hop_words_next;
                     half_q <= half_next;
                     whole_q <= whole_next;
                 end
             end
 
-            assign rows[6 * channel +: 6] = {position_q, half_q, whole_q};
+            assign rows[8 * channel +: 8] = {position_q, hop_words_q, half_q, whole_q};
         end
     endgenerate
 

@@ -1,4 +1,4 @@
-// Completion-order queue of frames ready for the decoder, with removal on overrun.
+// Queue of frames ready for the decoder, oldest first, with removal on overrun.
 module ready_queue #(
     parameter BINS_PER_SUBBAND = 8
 ) (
@@ -7,12 +7,13 @@ module ready_queue #(
     input  wire       scan_en,
     input  wire       push,
     input  wire [6:0] push_key,      // {channel, half}
-    input  wire       pop,
+    input  wire       pop,           // takes pick_key
     input  wire       remove,        // never in the same cycle as pop
     input  wire [6:0] remove_key,
+    input  wire [2:0] prefer_subband,
     output wire       remove_hit,    // remove_key is in the queue
-    output wire       head_valid,
-    output wire [6:0] head_key
+    output wire       pick_valid,
+    output reg  [6:0] pick_key
 );
 
     // Two frames a channel at most, one in each half.
@@ -24,6 +25,9 @@ module ready_queue #(
     // MATCH
     // An entry that leaves from the middle moves every later entry one place
     // toward the head, so the shift mask is the prefix OR of the match.
+    wire       take = pop | remove;
+    wire [6:0] take_key = pop ? pick_key : remove_key;
+
     reg [DEPTH-1:0] match;
     reg [DEPTH-1:0] behind_match;
     integer entry;
@@ -31,7 +35,7 @@ module ready_queue #(
 
     always @(*) begin
         for (entry = 0; entry < DEPTH; entry = entry + 1)
-            match[entry] = valid[entry] & (keys[7 * entry +: 7] == remove_key);
+            match[entry] = valid[entry] & (keys[7 * entry +: 7] == take_key);
         behind_match = match;
         for (span = 1; span < DEPTH; span = span * 2)
             behind_match = behind_match | (behind_match << span);
@@ -42,8 +46,8 @@ module ready_queue #(
     // SHIFT AND PUSH
     // A push goes to the first free entry, which is one place lower when the
     // queue shifts in the same cycle.
-    wire [DEPTH-1:0] shift = {DEPTH{pop}} | ({DEPTH{remove}} & behind_match);
-    wire             any_shift = pop | (remove & remove_hit);
+    wire [DEPTH-1:0] shift = {DEPTH{take}} & behind_match;
+    wire             any_shift = take & remove_hit;
     wire [DEPTH-1:0] valid_above = {1'b0, valid[DEPTH-1:1]};
     wire [DEPTH-1:0] valid_below = {valid[DEPTH-2:0], 1'b1};
     wire [DEPTH-1:0] last_valid = valid & ~valid_above;
@@ -82,12 +86,56 @@ module ready_queue #(
         end
     endgenerate
 
-    assign head_valid = valid[0];
-    assign head_key = keys[6:0];
+    // PICK
+    // The oldest frame of the preferred sub-band goes first, else the oldest
+    // frame. The choice is registered, so a pick is not offered in the cycle
+    // after any entry left, when it may name the frame that left.
+    reg [DEPTH-1:0] preferred;
+    reg [DEPTH-1:0] preferred_below;
+
+    always @(*) begin
+        for (entry = 0; entry < DEPTH; entry = entry + 1)
+            preferred[entry] = valid[entry] & ((keys[7 * entry + 1 +: 6] / BINS_PER_SUBBAND) == prefer_subband);
+        preferred_below = preferred << 1;
+        for (span = 1; span < DEPTH; span = span * 2)
+            preferred_below = preferred_below | (preferred_below << span);
+    end
+
+    wire [DEPTH-1:0] first_preferred = preferred & ~preferred_below;
+    wire [DEPTH-1:0] choice = (|preferred) ? first_preferred : {{(DEPTH-1){1'b0}}, valid[0]};
+
+    reg [6:0] choice_key;
+
+    always @(*) begin
+        choice_key = 7'd0;
+        for (entry = 0; entry < DEPTH; entry = entry + 1)
+            choice_key = choice_key | ({7{choice[entry]}} & keys[7 * entry +: 7]);
+    end
+
+    reg pick_valid_q;
+    reg taken_q;
 
     always @(posedge clk) begin
-        if (!rst)
+        if (rst) begin
+            pick_valid_q <= 1'b0;
+            taken_q <= 1'b0;
+        end else begin
+            pick_valid_q <= valid[0];
+            taken_q <= any_shift;
+        end
+    end
+
+    always @(posedge clk) begin
+        pick_key <= choice_key;
+    end
+
+    assign pick_valid = pick_valid_q & ~taken_q;
+
+    always @(posedge clk) begin
+        if (!rst) begin
             assert (!(pop && remove));
+            assert (!(push && valid[DEPTH-1] && !any_shift));
+        end
     end
 
 endmodule
