@@ -66,12 +66,12 @@
       "+test=reset_mid",
       "+test=reset_short",
       "+test=fe_late",
-      "+test=overrun",
-      "+test=malformed",
-      "+test=config",
+      "+test=overrun,read_overwrite,queue_full",
+      "+test=malformed,reset_epoch",
+      "+test=config,config_order",
       "+test=status_frame",
       "+test=ties",
-      "+test=backpressure"
+      "+test=backpressure,repeat_hops"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had not written it
 and who had only the requirements and the plan. Each row is a fault that they
 showed with a concrete case, the fix that went into the plan, and the test or
-run that covers it. The last row was found later, while the interface was
-written, and was reviewed the same way.
+run that covers it. R11 was found later, while the interface was written, and
+was reviewed the same way. R12 and R13 come from a second reading of the plan
+against the requirements after the RTL was written, and each was run on the
+RTL of that time, where both failed. Three more cases from that reading were
+already handled; they are listed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +119,44 @@ written, and was reviewed the same way.
      - The queue holds two entries a channel (128 at eight bins a sub-band),
        one a half.
      - bench run ``overrun``
+   * - R12
+     - A hop cut short after it wrote one or two words of a channel, followed
+       by a hop whose epoch puts the expected position exactly where the
+       pointer stands, kept the frame whole. The frame then held words of two
+       parts of the sent stream and left as good. The reset part of the case
+       was already handled, because the first hop after a reset moves the
+       pointer and clears the flag unless its epoch starts a frame.
+     - high
+     - Each frame pointer counts the words of the channel's current hop. A
+       hop start after a hop of fewer than three words breaks the frame even
+       where the position matches.
+     - bench runs ``malformed`` (sub-band 1) and ``reset_epoch``; model
+       check of the frame pointers after a cut hop
+   * - R13
+     - With ``out_ready`` high, all eight sub-bands completed a frame on
+       every channel in one round of hops, and sub-band 7 then kept hopping.
+       In completion order its frames waited behind 56 others, about 3,400
+       cycles, while its channels reached the queued half again after about
+       3,240, so the overrun rule dropped frames that the router had never
+       held back.
+     - high
+     - The decoder takes the oldest frame of the sub-band being written
+       first, and otherwise the oldest frame. The plan derives that no frame
+       is then dropped with ``out_ready`` high, for any hop order.
+     - bench run ``repeat_hops``
+
+Cases found already handled:
+
+- A word written into the frame that the decoder is reading. The overrun rule
+  already suppresses a frame that is being read, and the decoder starts a
+  frame only when the egress has room for it, so it never stops in the middle
+  of one. Covered by the bench run ``read_overwrite`` and an assertion in the
+  deinterleaver that every such write marks the frame dropped.
+- More frames waiting than the ready queue holds. Since R11 it holds 128,
+  two a channel. Covered by the bench run ``queue_full`` (``out_ready`` low
+  through 17 hops of every sub-band with all 64 channels active) and an
+  assertion that no push meets a full queue.
+- A configuration word right after a hop header of its sub-band. Hop control
+  takes the hop's frequency words from the pending copies when it parses the
+  header, so which hop uses a new word depends on word order alone, not on
+  idle cycles at the ingress. Covered by the bench run ``config_order``, once without ingress gaps and once with 25 idle ``fe_clk`` cycles after every hop header.

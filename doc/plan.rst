@@ -238,19 +238,19 @@ oldest frame. A frame leaves from the middle of the queue the same way as on
 an overrun removal, and the pick is withheld for one cycle after any entry
 leaves, because it may name that entry.
 
-With ``out_ready`` high this order drops no frame for any order of hops. Take
-a frame f of sub-band S that completes in hop H. Its channel reaches it again
+With ``out_ready`` high this order drops no frame for any order of hops. Take a
+frame f of sub-band S that completes in hop H. Its channel reaches it again
 only with the 17th word after it, which is written in hop H + 5 at the
 earliest, so S has at least five hops of writes in between, about 3,240 cycles
 at the stated ingress rate (2,900 with the FIFO never empty). Only S's hops
 bring the overwrite nearer, and during them S's frames go first. Ahead of f
-stand at most 14 older frames of S (two for each other channel), and at each
-of at most six hop starts of S one frame of another sub-band may be in
-progress. With a backlog the decoder ends a frame every 129 to 134 cycles
+stand at most 14 older frames of S (two for each other channel), and at each of
+at most six hop starts of S one frame of another sub-band may be in progress.
+With a backlog the decoder ends a frame every 129 to 134 cycles
 (``repeat_hops`` run), so f has been read within 21 x 134 = 2,814 cycles of S's
-hops. In completion order f could wait behind
-every older frame of all sub-bands, up to 63 of them, which is the case that
-the ``repeat_hops`` run shows.
+hops. In completion order f could wait behind every older frame of all
+sub-bands, up to 63 of them, which is the case that the ``repeat_hops`` run
+shows.
 
 Front-end latency
 ~~~~~~~~~~~~~~~~~

@@ -119,6 +119,18 @@ Each run is chosen by ``+test=NAME``. The sign-off command adds
 ``+period_ns=1.111``, which sets the ``core_clk`` period. ``fe_clk`` runs at
 1.25 ns unless the run says otherwise.
 
+The sign-off command takes at most twelve entries of plusargs, so ``+test``
+also takes a comma-separated list. The runs of a list follow one another in
+one simulation, each from its own power-up reset, and each prints its error
+count as ``run NAME: N errors``. The clocks are set once, for the first run of
+the list, so ``saturated`` and ``fe_late`` always stand alone. The entries are:
+
+.. code-block:: text
+
+   workload   saturated   single_frame   reset_mid   reset_short   fe_late
+   overrun,read_overwrite,queue_full   malformed,reset_epoch
+   config,config_order   status_frame   ties   backpressure,repeat_hops
+
 .. list-table::
    :header-rows: 1
 
@@ -203,6 +215,34 @@ Each run is chosen by ``+test=NAME``. The sign-off command adds
      - ``out_ready`` in random bursts (high 1 to 32 cycles, low 1 to 16), and
        ``in_valid`` low before one word in eight
      - the hold rule under random stalls, and every frame exact
+   * - ``reset_epoch``
+     - workload, then reset_epoch
+     - a 20-cycle reset at data word 200 of the first epoch 3 hop, when every
+       frame pointer stands at word 9 of a whole frame in half 0; the case
+       after the reset opens every sub-band with epoch 3 and runs to epoch 10
+     - frames exact, so the frame that the reset broke must not leave
+   * - ``repeat_hops``
+     - repeat_hops
+     - ``out_ready`` high; the eight sub-bands in turn with epochs 0 to 5, then
+       sub-band 7 alone with epochs 6 to 12
+     - every frame arrives and the final ``overrun_drops`` is 0
+   * - ``read_overwrite``
+     - read_overwrite, four passes
+     - sub-band 4 alone with ``out_ready`` low, released 200, 110 and 40
+       cycles before and 60 cycles after the write that starts frame 2 over
+       frame 0 is due for kept-bin index 1
+     - as in the overrun run, and each pass must drop a frame
+   * - ``queue_full``
+     - queue_full
+     - ``out_ready`` low from the start until 300 cycles after the last word
+       of 17 rounds over the eight sub-bands has been taken
+     - as in the overrun run, at least one frame dropped, and the last
+       frame of every channel arrives
+   * - ``config_order``
+     - config_order, twice
+     - as sent, then with ``in_valid`` low for 25 ``fe_clk`` cycles after
+       every hop header
+     - frames exact in both passes
 
 Other plusargs are meant for debugging: ``+seed=N`` (back-pressure pattern,
 default 1), ``+words=N`` (in the workload, saturated and backpressure runs,
@@ -210,7 +250,92 @@ send only the first N words and do not ask for every frame), ``+hold_cycles=N``
 (the first hold of the overrun run, default 12,000, and the last hold of the
 status_frame run, default 1,000), ``+hold_hops=N`` (the overrun run:
 ``out_ready`` rises for good once the header of hop N has been taken),
+``+lead_cycles=N`` (one read_overwrite pass with that lead),
+``+header_gap=N`` (the gap of the second config_order pass, default 25),
 ``+fe_period_ns=X`` and ``+cases=DIR``.
+
+Frame pointers, ready queue and configuration order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five runs aim at rules of the interface note that the cases above reach only
+by chance.
+
+- ``reset_epoch`` checks that a reset clears the frame pointers. Before the
+  reset, three rounds of the workload case leave every channel at word 9 of a
+  whole frame in half 0. The first hop after it has epoch 3, which points at
+  word 9 again, so a pointer kept through the reset would complete a whole
+  frame at epoch 5 from words written before the reset. The model lists only
+  the frames of epoch 10.
+- ``repeat_hops`` checks that no frame is dropped while ``out_ready`` stays
+  high. The 64 frames of the sixth round complete within about 4,600 cycles,
+  and the decoder needs about 8,400 cycles for them. Sub-band 7 then hops on
+  alone and starts frame 2 over its frame 0 with the last word of epoch 10.
+  Served in completion order, frame 0 of sub-band 7 would still wait behind
+  older frames then, so the run needs the rule that the decoder takes the
+  frames of the current sub-band first.
+- ``read_overwrite`` aims the overwrite at a frame that the decoder is
+  reading. With ``out_ready`` low, frame 0 of channels 32 and 36 waits in the
+  egress, and frame 0 of the other six channels and frame 1 of all eight wait
+  in the ready queue, frame 0 of channel 33 at its head. The last metric word
+  of epoch 10 starts frame 2 in half 0 of each channel, at L_fe(i) after data
+  word 511, in the order 33, 37, 34, 38, 35, 39 at 4 and 12 cycles apart. The
+  bench predicts data word 511 from the first data word of the hop and the
+  ``fe_clk`` period, and releases ``out_ready`` a lead before the write due
+  for channel 33.
+- ``queue_full`` fills the ready queue. With ``out_ready`` low from the start,
+  every channel has both halves waiting at the end of round 15 (128 frames),
+  and the last round then removes frame 1 of every channel.
+  The frames that wait at the release (frame 2 of every channel) are never
+  overwritten, so all of them must leave.
+- ``config_order`` checks that the hop which takes a new frequency word
+  depends on word order alone. A word for channel 26 follows the epoch 11
+  header at once and counts from epoch 12, and a word for channel 29 stands
+  right before the epoch 14 header and counts from that hop. Each word moves
+  the channel from -300 to 300, more than one tone spacing, and with the word
+  and the header swapped the model decodes the two frames with 53 and 33 bit
+  errors. The second pass holds ``in_valid`` low for 25 ``fe_clk`` cycles after
+  every header, so that a design which took the words at the first data word
+  would use the new word a hop early.
+
+The bench cannot see the decoder read a frame, but the egress shows it. The
+decoder starts the head of the queue about 8 cycles after the release, and a
+frame that it starts leaves about 259 cycles later (the decoder schedule of
+the plan), one every 129 to 133 cycles after that. A frame that is read and
+then suppressed costs one such slot with no frame at the egress, while a
+frame removed from the queue costs none. The runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lead (cycles)
+     - first frame after the two held ones
+     - frames dropped
+     - read while overwritten
+   * - 200
+     - frame 0 of channel 33 at 267, then frame 1 of channel 32 at 529
+     - 5
+     - frame 0 of channel 37
+   * - 110
+     - frame 1 of channel 32 at 525
+     - 6
+     - frame 0 of channels 33 and 35
+   * - 40
+     - frame 1 of channel 32 at 396
+     - 6
+     - frame 0 of channel 33
+   * - -60
+     - frame 1 of channel 32 at 267
+     - 6
+     - none, all six removed from the queue
+
+Channels 33 to 35 and 37 to 39 carry noise only, so their decoded bits follow
+small metric changes. In the model, frame 0 read with the new word from step
+s on decodes to other bits for every s up to 108 (channel 33), 97 (35) and 76
+(37), which covers the steps that the passes reach (about 33 and 103 on
+channel 33, 5 on 35 and 66 on 37). A frame of a channel with clean data can
+decode right with a few overwritten metrics, which is why the read frames
+carry noise. Channels 32 and 36 carry clean data, and their frames are never
+read at an overwrite.
 
 Figures
 -------
@@ -291,38 +416,39 @@ also checks the rules on unknown values. Icarus Verilog rejects the array
 parameter ``FRONT_END_LATENCY``. With that one line written as a function the
 bench passes there too, but each run takes about fifty times as long.
 
-The twelve runs take about 16 s of CPU together in Verilator, as the sign-off
-command builds the bench, well under the 40 s that the bench may use:
+The twelve entries take 22 to 25 s of CPU together in Verilator, as the
+sign-off command builds the bench, under the 40 s that the bench may use. The
+times of one run vary by up to a quarter with the load of the machine:
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - entry
      - CPU time (s)
    * - ``workload``
-     - 1.6
+     - 1.1
    * - ``saturated``
-     - 2.0
+     - 1.8
    * - ``single_frame``
      - 0.2
    * - ``reset_mid``
-     - 2.4
+     - 2.3
    * - ``reset_short``
      - 0.3
    * - ``fe_late``
      - 0.3
-   * - ``overrun``
-     - 4.4
-   * - ``malformed``
-     - 0.6
-   * - ``config``
-     - 1.4
+   * - ``overrun,read_overwrite,queue_full``
+     - 7.2 (3.3, 1.5 and 3.0 alone)
+   * - ``malformed,reset_epoch``
+     - 3.2 (0.4 and 2.5 alone)
+   * - ``config,config_order``
+     - 1.8 (1.7 and 0.5 alone)
    * - ``status_frame``
      - 0.3
    * - ``ties``
-     - 0.6
-   * - ``backpressure``
-     - 1.9
+     - 0.4
+   * - ``backpressure,repeat_hops``
+     - 3.3 (2.1 and 1.3 alone)
 
 What is not checked
 -------------------
@@ -352,7 +478,7 @@ What is not checked
   headers, so a design that kept them would show only as ``words_dropped`` off
   by that many.
 - ``fe_clk`` stops only at the two points of ``fe_late``, and reset comes only
-  at the points chosen in the three reset runs.
+  at the points chosen in the four reset runs.
 - The FIFO latency of four to five cycles and the flush length are not checked
   apart from the two throughput figures.
 - ``BINS_PER_SUBBAND`` is tested at its default of 8 only, so configuration
@@ -363,7 +489,14 @@ What is not checked
   are not measured.
 - Frames leave the ready queue by overrun from the head and from three other
   depths only (about 40, 96 and 111 frames behind the head in the overrun
-  run), so the removal match of most entries is seen only to miss.
+  run), so the removal match of most entries is seen only to miss. The
+  queue_full run fills the queue and then removes 64 frames from it, but each
+  within eight entries of the head.
+- The read of a frame that its overwrite meets is seen only through the
+  egress timing above. The write times rest on the plan's front-end latency
+  table and on a FIFO crossing of three cycles, and the release on the decoder
+  start that the bench infers, so the passes bracket the window rather than
+  hit a chosen read step.
 - The second entry of the metric-word write queue is never loaded while the
   first waits, and no run can make it so. Metric words come at least four
   cycles apart (one symbol every four cycles), and a word waits at most two

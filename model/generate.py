@@ -239,7 +239,110 @@ def status():
     return case
 
 
-CASES = (workload, single_frame, overrun, malformed, config, ties, status)
+def reset_epoch():
+    case = Case("reset_epoch", 108, "The eight sub-bands in turn with epochs 3 to 10 (slots 3 to 10), sent after a reset.")
+    for slot in range(3, 11):
+        for subband in range(8):
+            case.hop(subband, slot)
+    case.info.append("The first hop of every sub-band has epoch 3, so each frame pointer moves from word 0 to word 9 and "
+                     "the frame in progress is not whole. It ends with the first word of epoch 5 and is not sent. "
+                     "The next frame of each channel completes at epoch 10.")
+    case.info.append("The testbench sends it after a reset in the first epoch 3 hop of the workload case, when every "
+                     "pointer stands at word 9 of a whole frame in half 0.")
+    case.clean = set(range(64))
+    return case
+
+
+def repeat_hops():
+    case = Case("repeat_hops", 109, "The eight sub-bands in turn with epochs 0 to 5, then sub-band 7 alone with epochs 6 to 12.")
+    for slot in range(6):
+        for subband in range(8):
+            case.hop(subband, slot)
+    for slot in range(6, 13):
+        case.hop(7, slot)
+    case.info.append("Frame 0 of all 64 channels completes in the sixth round. Sub-band 7 then completes frame 1 in half 1 "
+                     "with the second word of epoch 10, and the third word starts frame 2 in half 0, over its frame 0.")
+    case.clean = set(range(64))
+    return case
+
+
+def read_overwrite():
+    case = Case("read_overwrite", 110, "Sub-band 4 alone with epochs 0 to 10. Six of its channels carry noise only.")
+    active = {0, 4}
+    for slot in range(11):
+        case.hop(4, slot, active=active, noise=NOISE)
+    case.info.append("Frame 0 completes in half 0 with the first word of epoch 5 and frame 1 in half 1 with the second "
+                     "word of epoch 10. The last word of epoch 10 starts frame 2 in half 0, over frame 0.")
+    case.info.append(f"Channels 32 and 36 send clean data. The others send nothing, so their decoded bits follow small "
+                     f"changes of the metrics. Every sample has Gaussian noise of deviation {NOISE} on each part.")
+    case.clean = {32, 36}
+    return case
+
+
+def queue_full():
+    case = Case("queue_full", 111, "The eight sub-bands in turn, 17 rounds with epochs 0 to 15 and 0 (slots 0 to 16).")
+    for slot in range(17):
+        for subband in range(8):
+            case.hop(subband, slot)
+    case.info.append("Every channel completes frame 0 in half 0 at epoch 5, frame 1 in half 1 at epoch 10 and frame 2 in "
+                     "half 0 at epoch 15. The last word of epoch 10 starts frame 2 over frame 0, and the last round "
+                     "starts frame 3 over frame 1.")
+    case.info.append("With out_ready low from the start, every channel has both halves waiting at the end of round 15, "
+                     "128 frames, and the last round then removes frame 1 of every channel from the ready queue.")
+    case.clean = set(range(64))
+    return case
+
+
+# With the word that belongs to the other hop, every tone lands about one tone spacing (512) away.
+ORDER_OFFSET = 300
+
+
+def config_order():
+    case = Case("config_order", 112, "Sub-band 3 alone with epochs 10 to 15, with frequency words written next to two hop headers.")
+    after, before = 26, 29
+    case.words.append(case.config(after, -ORDER_OFFSET))
+    case.words.append(case.config(before, -ORDER_OFFSET))
+    case.hop(3, 10)
+
+    # configuration word right after a header, for the next hop
+    case.hop(3, 11, inserts={0: [config_word(after, ORDER_OFFSET)]})
+    case.transmitter.offset[after] = ORDER_OFFSET
+    case.hop(3, 12)
+    case.hop(3, 13)
+
+    # configuration word right before a header, for that hop
+    case.words.append(case.config(before, ORDER_OFFSET))
+    case.hop(3, 14)
+    case.hop(3, 15)
+
+    case.info.append(f"Channels {after} and {before} start at {-ORDER_OFFSET}. The header of epoch 11 is followed at once "
+                     f"by a word that sets channel {after} to {ORDER_OFFSET}, which takes effect from epoch 12, and a word "
+                     f"that sets channel {before} to {ORDER_OFFSET} stands right before the header of epoch 14, which "
+                     f"uses it. The frame of each channel completes at epoch 15.")
+    for channel, errors in order_errors(case, after, before).items():
+        case.info.append(f"With the configuration word and the header next to it swapped, the model decodes channel "
+                         f"{channel} with {errors} bit errors.")
+    case.clean = set(range(24, 32))
+    return case
+
+
+# Bit errors of a channel when each of its configuration words trades places with the hop header beside it
+def order_errors(case, after, before):
+    errors = {}
+    for channel in (after, before):
+        words = list(case.words)
+        index = next(position for position, word in enumerate(words)
+                     if word == config_word(channel, ORDER_OFFSET))
+        other = index - 1 if channel == after else index + 1
+        words[index], words[other] = words[other], words[index]
+        frame = next(frame for frame in receive(words).frames if frame.channel == channel)
+        sent = case.transmitter.frame_data(channel, completed_frame(15))
+        errors[channel] = sum(a != b for a, b in zip(sent, frame.bits))
+    return errors
+
+
+CASES = (workload, single_frame, overrun, malformed, config, ties, status,
+         reset_epoch, repeat_hops, read_overwrite, queue_full, config_order)
 
 
 # OUTPUT

@@ -28,6 +28,12 @@ module saimaa_demod_tb;
     // First hop of the overrun case's round over all sub-bands
     localparam ROUND_HOP = 32;
 
+    // Hop of the read_overwrite case whose last metric word starts frame 2 over frame 0 (epoch 10)
+    localparam OVERWRITE_HOP = 10;
+
+    // Cycles after the last word taken until the last metric words are written, L_fe and the FIFO with margin
+    localparam QUEUE_SETTLE = 300;
+
     localparam [15:0] FINAL_TAG = 16'hE0F1;
     localparam [15:0] RESET_TAG = 16'hE0A5;
     localparam [15:0] PAIR_TAG  = 16'hB100;
@@ -115,8 +121,8 @@ module saimaa_demod_tb;
     endtask
 
     // CASE DATA
-    reg [8*32-1:0]  test_name;
-    reg [8*32-1:0]  case_name;
+    string          test_name;
+    string          case_name;
     reg [8*128-1:0] path;
     reg [8*64-1:0]  case_folder;
     reg [32:0] ingress_word [0:MAX_WORDS-1];
@@ -128,7 +134,7 @@ module saimaa_demod_tb;
     integer frame_next [0:MAX_FRAMES-1];    // next expected frame of the same channel
     integer channel_next [0:CHANNELS-1];    // next expected frame of each channel, -1 if none
 
-    task automatic load_case(input [8*32-1:0] name);
+    task automatic load_case(input string name);
         integer index;
         integer channel;
         begin
@@ -367,6 +373,8 @@ module saimaa_demod_tb;
     reg        drive_junk = 1'b0;
     reg        use_fillers = 1'b0;
     reg        random_gaps = 1'b0;
+    integer    header_gap = 0;      // fe_clk cycles with in_valid low after each hop header of the case
+    integer    gap_left = 0;
     integer    send_index = 0;
     integer    send_end = 0;
     integer    filler_left = 0;
@@ -418,8 +426,10 @@ module saimaa_demod_tb;
                 end
                 default: ;
             endcase
-            if ({in_hdr, in_data[31:28]} == 5'b1_0001 && present_source == SOURCE_CASE)
+            if ({in_hdr, in_data[31:28]} == 5'b1_0001 && present_source == SOURCE_CASE) begin
                 headers_sent = headers_sent + 1;
+                gap_left = header_gap;
+            end
             present_source = SOURCE_NONE;
         end
 
@@ -436,6 +446,9 @@ module saimaa_demod_tb;
         if (drive_on && !drive_junk && present_source == SOURCE_NONE) begin
             gap_lfsr = lfsr_step(gap_lfsr);
             if (random_gaps && gap_lfsr[2:0] == 3'd0) begin
+                in_valid <= 1'b0;
+            end else if (gap_left > 0) begin
+                gap_left = gap_left - 1;
                 in_valid <= 1'b0;
             end else if (inject_count > 0) begin
                 present(SOURCE_INJECT, inject_word[0]);
@@ -540,6 +553,8 @@ module saimaa_demod_tb;
     // EGRESS MONITOR
     reg        core_checks_on = 1'b0;
     reg        overrun_mode = 1'b0;
+    reg        frame_log = 1'b0;
+    integer    release_cycle = 0;
     reg        prefix_mode = 1'b0;
     integer    word_index = 0;
     reg        packet_status = 1'b0;
@@ -644,6 +659,9 @@ module saimaa_demod_tb;
                 end
                 channel_next[channel] = frame_next[frame];
             end
+            if (frame_log)
+                $display("%0s: frame of channel %0d (entry %0d) ends %0d cycles after the release, %0d passed over",
+                         test_name, channel, frame, core_cycle - release_cycle, frames_skipped);
             frames_received = frames_received + 1;
             last_frame_cycle = core_cycle;
             if (first_frame_cycle < 0) begin
@@ -869,6 +887,7 @@ module saimaa_demod_tb;
             filler_left = 0;
             filler_index = -1;
             headers_sent = 0;
+            gap_left = 0;
             inject_count = 0;
             drive_junk = 1'b0;
             parse_on = 1'b1;
@@ -1013,8 +1032,8 @@ module saimaa_demod_tb;
             ready_mode = READY_HIGH;
             reset_watch_fe = fe_starts;
             ready_dropped = 1'b0;
-            ready_from = 2.0 * core_period + 3.0 * fe_period + fe_phase;
-            ready_deadline = 4.0 * core_period + 4.0 * fe_period + fe_phase;
+            ready_from = $realtime + 2.0 * core_period + 3.0 * fe_period + fe_phase;
+            ready_deadline = $realtime + 4.0 * core_period + 4.0 * fe_period + fe_phase;
             ready_release = 1.0e9;
             wait_core(3);
             core_checks_on = 1'b1;
@@ -1050,10 +1069,26 @@ module saimaa_demod_tb;
     integer requests_seen;
     integer hold_hops;
     real    symbol_cycles;
+    integer lead_cycles;
+    integer overwrite_leads [$];
+    integer write_due [0:7];
+    integer gap_cycles;
+    string  test_list;
+    string  run_names [$];
+    integer name_start;
+    integer position;
+    integer errors_before;
 
     initial begin : runs
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "workload";
+        if (!$value$plusargs("test=%s", test_list))
+            test_list = "workload";
+        name_start = 0;
+        for (position = 0; position <= test_list.len(); position = position + 1)
+            if (position == test_list.len() || test_list.getc(position) == ",") begin
+                run_names.push_back(test_list.substr(name_start, position - 1));
+                name_start = position + 1;
+            end
+        test_name = run_names[0];
         if (!$value$plusargs("period_ns=%f", core_period))
             core_period = 1.111;
         if (!$value$plusargs("cases=%s", case_folder))
@@ -1073,13 +1108,43 @@ module saimaa_demod_tb;
         if ($value$plusargs("fe_period_ns=%f", fe_period))
             fe_phase = 0.27 * fe_period;
         handshake_time = 2.0 * core_period + 2.0 * fe_period;
-        $display("run %0s: core_clk %.4f ns, fe_clk %.4f ns", test_name, core_period, fe_period);
+        $display("run %0s: core_clk %.4f ns, fe_clk %.4f ns", test_list, core_period, fe_period);
         setup_done = 1'b1;
 
+        // Runs of a comma-separated list follow one another, each from its own power-up reset. The clocks are
+        // those of the first, so saturated and fe_late only stand first.
+        foreach (run_names[run]) begin
+            test_name = run_names[run];
+            errors_before = errors;
+            clear_run;
+            run_test;
+            if (run_names.size() > 1)
+                $display("run %0s: %0d errors", test_name, errors - errors_before);
+        end
+        finish_run;
+    end
+
+    task automatic clear_run;
+        begin
+            overrun_mode = 1'b0;
+            exact_status = 1'b0;
+            answer_budget = -1;
+            measure_on = 1'b0;
+            use_fillers = 1'b0;
+            random_gaps = 1'b0;
+            header_gap = 0;
+            ready_must_hold = 1'b0;
+            traffic_started = 1'b0;
+            first_cycle_check = 1'b0;
+            frame_log = 1'b0;
+        end
+    endtask
+
+    task automatic run_test;
         case (test_name)
             "workload": begin
                 load_case("workload");
-                deadline_cycle = 2 * case_words + 20000;
+                deadline_cycle = core_cycle + 2 * case_words + 20000;
                 power_up(1'b1);
                 ready_must_hold = 1'b1;
                 start_stream(words_cut > 0 ? words_cut : case_words, words_cut > 0);
@@ -1094,7 +1159,7 @@ module saimaa_demod_tb;
 
             "saturated": begin
                 load_case("workload");
-                deadline_cycle = 2 * case_words + 20000;
+                deadline_cycle = core_cycle + 2 * case_words + 20000;
                 power_up(1'b1);
                 measure_on = 1'b1;
                 use_fillers = 1'b1;
@@ -1115,7 +1180,7 @@ module saimaa_demod_tb;
 
             "single_frame": begin
                 load_case("single_frame");
-                deadline_cycle = 2 * case_words + 20000;
+                deadline_cycle = core_cycle + 2 * case_words + 20000;
                 power_up(1'b1);
                 start_stream(case_words, 1'b0);
                 wait_sent;
@@ -1143,7 +1208,7 @@ module saimaa_demod_tb;
             "reset_mid": begin
                 // Reset while a frame is half out, held there by out_ready, and the front end is mid-hop
                 load_case("workload");
-                deadline_cycle = 2 * case_words + 40000;
+                deadline_cycle = core_cycle + 2 * case_words + 40000;
                 power_up(1'b1);
                 start_stream(case_words, 1'b1);
                 wait (frames_received >= 3 && word_index == 2);
@@ -1165,7 +1230,7 @@ module saimaa_demod_tb;
                 // Two-cycle reset mid-hop; the first word after it is a status request, taken in the first
                 // cycle of in_ready.
                 load_case("workload");
-                deadline_cycle = 30000;
+                deadline_cycle = core_cycle + 30000;
                 power_up(1'b1);
                 start_stream(case_words, 1'b1);
                 wait_accepted(700);
@@ -1189,7 +1254,7 @@ module saimaa_demod_tb;
             "fe_late": begin
                 // fe_clk stopped through reset at power-up, and again mid-hop with a reset while it stands
                 load_case("single_frame");
-                deadline_cycle = 4 * case_words + 20000;
+                deadline_cycle = core_cycle + 4 * case_words + 20000;
                 power_up(1'b0);
                 wait_core(60);
                 fe_late_start;
@@ -1212,7 +1277,7 @@ module saimaa_demod_tb;
                 // out_ready is low for hold_cycles while sub-band 2 hops alone, and again from the first hop of the
                 // round until the whole case has been taken (or the header of hop hold_hops).
                 load_case("overrun");
-                deadline_cycle = 2 * case_words + 40000;
+                deadline_cycle = core_cycle + 2 * case_words + 40000;
                 if (!$value$plusargs("hold_cycles=%d", hold_cycles))
                     hold_cycles = 12000;
                 power_up(1'b1);
@@ -1239,9 +1304,9 @@ module saimaa_demod_tb;
                 end
             end
 
-            "malformed", "config", "ties": begin
+            "malformed", "config", "ties", "repeat_hops": begin
                 load_case(test_name);
-                deadline_cycle = 2 * case_words + 20000;
+                deadline_cycle = core_cycle + 2 * case_words + 20000;
                 power_up(1'b1);
                 start_stream(case_words, 1'b0);
                 run_case(0);
@@ -1253,7 +1318,7 @@ module saimaa_demod_tb;
                 // first is held in the output register, two wait and two are dropped. Last, out_ready falls when the
                 // frames' hop ends and stays low while they decode and the next hop's requests arrive.
                 load_case("status");
-                deadline_cycle = 2 * case_words + 20000;
+                deadline_cycle = core_cycle + 2 * case_words + 20000;
                 if (!$value$plusargs("hold_cycles=%d", hold_cycles))
                     hold_cycles = 1000;
                 exact_status = 1'b1;
@@ -1322,7 +1387,7 @@ module saimaa_demod_tb;
 
             "backpressure": begin
                 load_case("workload");
-                deadline_cycle = 3 * case_words + 40000;
+                deadline_cycle = core_cycle + 3 * case_words + 40000;
                 power_up(1'b1);
                 ready_mode = READY_RANDOM;
                 random_gaps = 1'b1;
@@ -1330,13 +1395,127 @@ module saimaa_demod_tb;
                 run_case(0);
             end
 
+            "reset_epoch": begin
+                // Reset at data word 200 of the first epoch 3 hop, with every frame pointer at word 9 of a whole
+                // frame. The case sent after it opens every sub-band with epoch 3, which points at word 9 again.
+                load_case("workload");
+                deadline_cycle = core_cycle + 2 * case_words + 20000;
+                power_up(1'b1);
+                start_stream(case_words, 1'b1);
+                wait (header_count > 3 * 8 && hop_words >= 200);
+                $display("reset_epoch: reset at data word %0d of hop %0d", hop_words, header_count - 1);
+                pulse_reset(20);
+                load_case("reset_epoch");
+                deadline_cycle = core_cycle + 2 * case_words + 20000;
+                wait_ready_low;
+                start_stream(case_words, 1'b0);
+                run_case(0);
+            end
+
+            "queue_full": begin
+                // out_ready is low until the whole case has been taken and the last metric words are written.
+                load_case("queue_full");
+                deadline_cycle = core_cycle + 2 * case_words + 40000;
+                power_up(1'b1);
+                overrun_mode = 1'b1;
+                ready_mode = READY_LOW;
+                start_stream(case_words, 1'b0);
+                wait_sent;
+                wait_core(QUEUE_SETTLE);
+                release_cycle = core_cycle;
+                ready_mode = READY_HIGH;
+                $display("queue_full: out_ready high at core cycle %0d, after %0d hop headers", core_cycle,
+                         header_count);
+                run_case(0);
+
+                // Nothing overwrites the frames that wait at the release, so the last frame of every channel leaves.
+                for (index = 0; index < CHANNELS; index = index + 1)
+                    if (channel_next[index] >= 0) begin
+                        $display("ERROR: channel %0d: expected frame %0d and later ones never arrived", index,
+                                 channel_next[index]);
+                        count_error;
+                    end
+                if (frames_skipped == 0) begin
+                    $display("ERROR: no frame was dropped");
+                    count_error;
+                end
+            end
+
+            "read_overwrite": begin
+                if ($value$plusargs("lead_cycles=%d", lead_cycles))
+                    overwrite_leads = '{lead_cycles};
+                else
+                    overwrite_leads = '{200, 110, 40, -60};
+                foreach (overwrite_leads[pass])
+                    read_overwrite_pass(overwrite_leads[pass]);
+            end
+
+            "config_order": begin
+                // The same case without gaps, then with in_valid low after every hop header
+                if (!$value$plusargs("header_gap=%d", gap_cycles))
+                    gap_cycles = 25;
+                for (index = 0; index < 2; index = index + 1) begin
+                    load_case("config_order");
+                    deadline_cycle = core_cycle + 2 * case_words + 20000;
+                    power_up(1'b1);
+                    header_gap = index * gap_cycles;
+                    $display("config_order: %0d fe_clk cycles after each hop header", header_gap);
+                    start_stream(case_words, 1'b0);
+                    run_case(0);
+                end
+            end
+
             default: begin
                 $display("ERROR: unknown run %0s", test_name);
                 count_error;
             end
         endcase
-        finish_run;
-    end
+    endtask
+
+    // Sub-band 4 hops alone with out_ready low until lead cycles before the last metric word of epoch 10 is due
+    // for kept-bin index 1. That word starts frame 2 over frame 0, which then heads the ready queue, and the
+    // decoder starts it as the egress sends the two frames that it holds. The due cycles come from the first data
+    // word of the hop, 511 fe_clk periods and L_fe(i), because a lead beyond L_fe has to act before the hop ends.
+    task automatic read_overwrite_pass(input integer lead);
+        real    hop_end_due;
+        integer channel;
+        begin
+            load_case("read_overwrite");
+            deadline_cycle = core_cycle + 2 * case_words + 20000;
+            power_up(1'b1);
+            overrun_mode = 1'b1;
+            ready_mode = READY_LOW;
+            start_stream(case_words, 1'b0);
+            wait (header_count >= OVERWRITE_HOP + 1 && hop_words >= 1);
+
+            hop_end_due = hop_first_time + (HOP_WORDS - 1) * fe_period / core_period;
+            for (channel = 0; channel < 8; channel = channel + 1)
+                write_due[channel] = round_cycles(hop_end_due) + FRONT_END_LATENCY[channel];
+            while (core_cycle < write_due[1] - lead)
+                @(negedge core_clk);
+            release_cycle = core_cycle;
+            ready_mode = READY_HIGH;
+            frame_log = 1'b1;
+            $display("read_overwrite: lead %0d, out_ready high at core cycle %0d", lead, release_cycle);
+            $display("read_overwrite: last words of epoch 10 due at %0d %0d %0d %0d %0d %0d %0d %0d (index 0 to 7)",
+                     write_due[0] - release_cycle, write_due[1] - release_cycle, write_due[2] - release_cycle,
+                     write_due[3] - release_cycle, write_due[4] - release_cycle, write_due[5] - release_cycle,
+                     write_due[6] - release_cycle, write_due[7] - release_cycle);
+            wait (hops_complete > OVERWRITE_HOP);
+            $display("read_overwrite: data word 511 taken %.2f cycles after the prediction", hop_end_time - hop_end_due);
+            run_case(0);
+            frame_log = 1'b0;
+            if (frames_received + frames_skipped != case_frames) begin
+                $display("ERROR: %0d frames received and %0d passed over, of %0d", frames_received, frames_skipped,
+                         case_frames);
+                count_error;
+            end
+            if (frames_skipped == 0) begin
+                $display("ERROR: no frame was dropped");
+                count_error;
+            end
+        end
+    endtask
 
     // fe_clk starts late: in_ready may be anything until the request is seen, and must then stay low until the
     // handshake can have ended.
