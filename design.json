@@ -70,7 +70,7 @@
       "+test=malformed,reset_epoch",
       "+test=config,config_order",
       "+test=status_frame",
-      "+test=ties",
+      "+test=ties,current_subband",
       "+test=backpressure,repeat_hops"
     ]
   },

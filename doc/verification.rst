@@ -38,11 +38,11 @@ Frames
 The expected frames are split into one list for each channel, in the order in
 which the model completed them. A frame that leaves must equal the next
 expected frame of its channel, word for word, and frames of different channels
-may leave in any order. At the end every list must be empty, and any frame of
-a channel whose list is empty is an error. In the overrun run a frame must
-instead equal some later expected frame of its channel, so that frames may be
-missing but never mixed or out of order, and the frames passed over are counted
-as dropped.
+may leave in any order, except in the ``current_subband`` run. At the end
+every list must be empty, and any frame of a channel whose list is empty is an
+error. In the overrun run a frame must instead equal some later expected frame
+of its channel, so that frames may be missing but never mixed or out of order,
+and the frames passed over are counted as dropped.
 
 Status packets
 ~~~~~~~~~~~~~~
@@ -129,7 +129,8 @@ the list, so ``saturated`` and ``fe_late`` always stand alone. The entries are:
 
    workload   saturated   single_frame   reset_mid   reset_short   fe_late
    overrun,read_overwrite,queue_full   malformed,reset_epoch
-   config,config_order   status_frame   ties   backpressure,repeat_hops
+   config,config_order   status_frame   ties,current_subband
+   backpressure,repeat_hops
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +244,15 @@ the list, so ``saturated`` and ``fe_late`` always stand alone. The entries are:
      - as sent, then with ``in_valid`` low for 25 ``fe_clk`` cycles after
        every hop header
      - frames exact in both passes
+   * - ``current_subband``
+     - current_subband
+     - ``out_ready`` low from the start, except for the four words of one
+       frame during sub-band 7's epoch 2 hop, and high from the first data
+       word of its epoch 6 hop
+     - frames exact, ``overrun_drops`` 0, and the order of all frames across
+       channels: the oldest frames first, then after the release at most three
+       held frames, then the eight of sub-band 7, then the rest in completion
+       order
 
 Other plusargs are meant for debugging: ``+seed=N`` (back-pressure pattern,
 default 1), ``+words=N`` (in the workload, saturated and backpressure runs,
@@ -257,7 +267,7 @@ status_frame run, default 1,000), ``+hold_hops=N`` (the overrun run:
 Frame pointers, ready queue and configuration order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five runs aim at rules of the interface note that the cases above reach only
+Six runs aim at rules of the interface note that the cases above reach only
 by chance.
 
 - ``reset_epoch`` checks that a reset clears the frame pointers. Before the
@@ -296,6 +306,17 @@ by chance.
   errors. The second pass holds ``in_valid`` low for 25 ``fe_clk`` cycles after
   every header, so that a design which took the words at the first data word
   would use the new word a hop early.
+- ``current_subband`` makes the decoder take frames of the current sub-band
+  from deep in the ready queue. Sub-bands 0 to 4 complete two frames a
+  channel and stop short of overwriting them, so 80 frames can wait. While
+  sub-band 7 hops with none of its own waiting, one frame is let out and the
+  decoder takes the oldest waiting frame in its place. Frame 0 of sub-band 7
+  then completes at epoch 5 behind 77 older frames, since the egress holds two
+  frames. The port shows the two held frames leave first after the release,
+  then the eight frames of sub-band 7 (channels 56, 60, 57, 61, 58, 62, 59, 63),
+  then the other 77 in completion order. The bench checks every frame's place
+  in this order and prints the depth of the first pick, taken as the older
+  frames less those that left before it.
 
 The bench cannot see the decoder read a frame, but the egress shows it. The
 decoder starts the head of the queue about 8 cycles after the release, and a
@@ -416,9 +437,12 @@ also checks the rules on unknown values. Icarus Verilog rejects the array
 parameter ``FRONT_END_LATENCY``. With that one line written as a function the
 bench passes there too, but each run takes about fifty times as long.
 
-The twelve entries take 22 to 25 s of CPU together in Verilator, as the
-sign-off command builds the bench, under the 40 s that the bench may use. The
-times of one run vary by up to a quarter with the load of the machine:
+The twelve entries take 29 to 30 s of CPU together in Verilator, as the
+sign-off command builds the bench, under the 40 s that the bench may use. We
+measured them in three passes while other jobs kept the machine busy, and the
+table gives the lowest time of each. Before ``current_subband`` joined, the
+entries took 22 to 25 s on a quiet machine, so the time of one run can vary by
+up to 40% with the load.
 
 .. list-table::
    :header-rows: 1
@@ -426,29 +450,29 @@ times of one run vary by up to a quarter with the load of the machine:
    * - entry
      - CPU time (s)
    * - ``workload``
-     - 1.1
+     - 1.4
    * - ``saturated``
-     - 1.8
+     - 2.0
    * - ``single_frame``
      - 0.2
    * - ``reset_mid``
-     - 2.3
+     - 2.6
    * - ``reset_short``
      - 0.3
    * - ``fe_late``
      - 0.3
    * - ``overrun,read_overwrite,queue_full``
-     - 7.2 (3.3, 1.5 and 3.0 alone)
+     - 10.4 (4.6, 1.8 and 3.9 alone)
    * - ``malformed,reset_epoch``
-     - 3.2 (0.4 and 2.5 alone)
+     - 3.1 (0.4 and 2.3 alone)
    * - ``config,config_order``
-     - 1.8 (1.7 and 0.5 alone)
+     - 1.9 (1.4 and 0.4 alone)
    * - ``status_frame``
      - 0.3
-   * - ``ties``
-     - 0.4
+   * - ``ties,current_subband``
+     - 2.8 (0.4 and 2.2 alone)
    * - ``backpressure,repeat_hops``
-     - 3.3 (2.1 and 1.3 alone)
+     - 3.0 (1.7 and 1.6 alone)
 
 What is not checked
 -------------------
@@ -461,8 +485,12 @@ What is not checked
   differences show only on the channels without clean data: the noise-only
   channels of config, the silent and faint hops of ties, and the mixed frames
   of malformed. Even there a changed metric need not change the decoded bits.
-- The order of frames of different channels is not checked, although the
-  interface note fixes it.
+- The order of frames of different channels is checked only in the
+  ``current_subband`` run, although the interface note fixes it everywhere.
+- The decoder takes a frame of the current sub-band from far behind the head
+  only in ``current_subband``, at 77 places, with the two held frames that
+  this design shows. A design that held another number would move that
+  depth.
 - Counter fields of status packets in mid-run are checked only within bounds.
   Only the final packet is exact.
 - A request that arrived while two others were unanswered may be missing in

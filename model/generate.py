@@ -341,8 +341,31 @@ def order_errors(case, after, before):
     return errors
 
 
+# Data words of the cut epoch 10 hops, enough for two metric words a channel
+CUT_WORDS = 400
+
+
+def current_subband():
+    case = Case("current_subband", 113, "Sub-bands 0 to 4 in turn with epochs 0 to 10, the last hop of each cut, then "
+                "sub-band 7 alone with epochs 0 to 8.")
+    for slot in range(10):
+        for subband in range(5):
+            case.hop(subband, slot)
+    for subband in range(5):
+        case.hop(subband, 10, data_words=CUT_WORDS)
+    for slot in range(9):
+        case.hop(7, slot)
+    case.info.append("Every channel of sub-bands 0 to 4 completes frame 0 in half 0 at epoch 5 and frame 1 in half 1 "
+                     f"with the second word of epoch 10. That hop is cut after {CUT_WORDS} data words, before its third "
+                     "word, so nothing overwrites frame 0, and 80 frames can wait at once.")
+    case.info.append("Sub-band 7 then completes frame 0 of its eight channels with the first word of epoch 5, behind "
+                     "every frame of the other sub-bands, and goes on to epoch 8 without completing another.")
+    case.clean = set(range(40)) | set(range(56, 64))
+    return case
+
+
 CASES = (workload, single_frame, overrun, malformed, config, ties, status,
-         reset_epoch, repeat_hops, read_overwrite, queue_full, config_order)
+         reset_epoch, repeat_hops, read_overwrite, queue_full, config_order, current_subband)
 
 
 # OUTPUT

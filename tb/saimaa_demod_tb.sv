@@ -31,6 +31,15 @@ module saimaa_demod_tb;
     // Hop of the read_overwrite case whose last metric word starts frame 2 over frame 0 (epoch 10)
     localparam OVERWRITE_HOP = 10;
 
+    // Hops of the current_subband case: sub-band 7 at epoch 2, when one frame is let out, and at epoch 6, when
+    // out_ready rises for good
+    localparam PULSE_HOP   = 57;
+    localparam RELEASE_HOP = 61;
+    localparam LATE_SUBBAND = 7;
+
+    // Frames that the egress may hold while out_ready is low: two buffered and one in the output register
+    localparam HELD_LIMIT = 3;
+
     // Cycles after the last word taken until the last metric words are written, L_fe and the FIFO with margin
     localparam QUEUE_SETTLE = 300;
 
@@ -554,6 +563,14 @@ module saimaa_demod_tb;
     reg        core_checks_on = 1'b0;
     reg        overrun_mode = 1'b0;
     reg        frame_log = 1'b0;
+    reg        order_on = 1'b0;
+    integer    order_subband = 0;
+    integer    order_other [$];      // channels of the other sub-bands' frames, completion order
+    integer    order_current [$];    // channels of the current sub-band's frames, completion order
+    integer    next_other = 0;
+    integer    next_current = 0;
+    integer    older_frames = 0;     // frames completed before the first of the current sub-band
+    integer    other_at_release = -1;
     integer    release_cycle = 0;
     reg        prefix_mode = 1'b0;
     integer    word_index = 0;
@@ -659,6 +676,8 @@ module saimaa_demod_tb;
                 end
                 channel_next[channel] = frame_next[frame];
             end
+            if (order_on)
+                check_order(channel);
             if (frame_log)
                 $display("%0s: frame of channel %0d (entry %0d) ends %0d cycles after the release, %0d passed over",
                          test_name, channel, frame, core_cycle - release_cycle, frames_skipped);
@@ -667,6 +686,73 @@ module saimaa_demod_tb;
             if (first_frame_cycle < 0) begin
                 first_frame_cycle = core_cycle;
                 first_frame_channel = channel;
+            end
+        end
+    endtask
+
+    // ORDER OF FRAMES
+    // The frames of the current sub-band leave first and the others in completion order. Once out_ready rises
+    // for good, only the frames that the egress held may leave ahead of the current sub-band's.
+    task automatic start_order(input integer subband);
+        integer frame;
+        integer channel;
+        begin
+            order_other.delete();
+            order_current.delete();
+            older_frames = -1;
+            for (frame = 0; frame < case_frames; frame = frame + 1) begin
+                channel = frame_word[4 * frame][31:26];
+                if (channel / 8 == subband) begin
+                    if (older_frames < 0)
+                        older_frames = frame;
+                    order_current.push_back(channel);
+                end else begin
+                    order_other.push_back(channel);
+                end
+            end
+            if (order_current.size() == 0) begin
+                $display("ERROR: case %0s has no frame of sub-band %0d", case_name, subband);
+                count_error;
+            end
+            order_subband = subband;
+            next_other = 0;
+            next_current = 0;
+            other_at_release = -1;
+            order_on = 1'b1;
+        end
+    endtask
+
+    task automatic check_order(input integer channel);
+        integer expected;
+        integer position;
+        reg     current;
+        begin
+            position = next_other + next_current;
+            current = next_current > 0 && next_current < order_current.size()
+                      || next_current == 0 && channel / 8 == order_subband && order_current.size() > 0;
+            // Every frame that left before it was read before it, so the rest of the older frames stood ahead.
+            if (next_current == 0 && channel / 8 == order_subband)
+                $display("%0s: first frame of sub-band %0d after %0d held frames, read %0d places behind the head",
+                         test_name, order_subband, next_other - other_at_release, older_frames - next_other);
+            if (current) begin
+                expected = order_current[next_current];
+                next_current = next_current + 1;
+            end else if (next_other < order_other.size()) begin
+                expected = order_other[next_other];
+                next_other = next_other + 1;
+            end else begin
+                expected = -1;
+            end
+            if (channel != expected) begin
+                $display("ERROR %0t: frame %0d to leave is of channel %0d, expected channel %0d", $realtime, position,
+                         channel, expected);
+                count_error;
+                order_on = 1'b0;
+            end else if (next_current == 0 && other_at_release >= 0 && next_other - other_at_release > HELD_LIMIT) begin
+                $display("ERROR %0t: %0d frames left after the release before any of sub-band %0d, at most %0d were held",
+                         $realtime, next_other - other_at_release, order_subband, HELD_LIMIT);
+                count_error;
+                order_on = 1'b0;
             end
         end
     endtask
@@ -1137,6 +1223,7 @@ module saimaa_demod_tb;
             traffic_started = 1'b0;
             first_cycle_check = 1'b0;
             frame_log = 1'b0;
+            order_on = 1'b0;
         end
     endtask
 
@@ -1437,6 +1524,46 @@ module saimaa_demod_tb;
                     end
                 if (frames_skipped == 0) begin
                     $display("ERROR: no frame was dropped");
+                    count_error;
+                end
+            end
+
+            "current_subband": begin
+                // out_ready is low from the start, but for the four words of one frame during sub-band 7's epoch 2
+                // hop, when the decoder takes the oldest waiting frame in its place. From the first data word of
+                // epoch 6 it stays high. With two frames held, 80 older frames less three stand ahead of
+                // sub-band 7's, so its first frame is read 77 places behind the head.
+                load_case("current_subband");
+                deadline_cycle = core_cycle + 2 * case_words + 20000;
+                power_up(1'b1);
+                ready_mode = READY_LOW;
+                start_stream(case_words, 1'b0);
+                start_order(LATE_SUBBAND);
+
+                // one frame out
+                wait (header_count > PULSE_HOP && hop_words >= 1);
+                @(negedge core_clk);
+                ready_mode = READY_HIGH;
+                while (!(out_valid && out_ready && word_index == 3))
+                    @(negedge core_clk);
+                ready_mode = READY_LOW;
+                wait_core(2);
+                if (frames_received != 1 || word_index != 0) begin
+                    $display("ERROR: %0d frames and %0d words left while out_ready was high for one frame",
+                             frames_received, word_index);
+                    count_error;
+                end
+
+                wait (header_count > RELEASE_HOP && hop_words >= 1);
+                @(negedge core_clk);
+                other_at_release = next_other;
+                ready_mode = READY_HIGH;
+                $display("current_subband: out_ready high at core cycle %0d, after %0d hop headers", core_cycle,
+                         header_count);
+                run_case(0);
+                if (order_on && (next_current != order_current.size() || next_other != order_other.size())) begin
+                    $display("ERROR: order checked for %0d of %0d frames of sub-band %0d and %0d of %0d others",
+                             next_current, order_current.size(), LATE_SUBBAND, next_other, order_other.size());
                     count_error;
                 end
             end
