@@ -86,8 +86,8 @@ covers that gap. The 10% slew margin leaves 12 ps between the worst data pin
 Budget
 ~~~~~~
 
-The base has 45,844 placed cells, without macros, taps, fill and decap. The ECO
-may add or resize 3% of them, which is 1,375 cells. Cells that the ECO removes
+The base r08 has 49,100 placed cells, without macros, taps, fill and decap. The
+ECO may add or resize 3% of them, which is 1,473 cells. Cells that the ECO removes
 are counted and printed but do not use the budget. Sign-off checks the same share
 as the goal ``flight_changed_cells_pct``, from its own ``cells_added``,
 ``cells_resized`` and ``placed_cells``.

@@ -91,6 +91,16 @@ macros' 6,691 um2. ``-`` means the stage does not measure the column.
      - 45,776
      - 7,113
      - ``r07_ir_drop.rst``
+   * - r08
+     - whole sign-off (RTL of design review R12 and R13)
+     - +37.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 49,100
+     - 7,497
+     - ``r08_plan_cases.rst``
 
 Function runs of the sign-off command:
 
