@@ -95,11 +95,10 @@ as the goal ``flight_changed_cells_pct``, from its own ``cells_added``,
 Results
 -------
 
-The figures below are from the ECO on the base layout r07, the one whose whole
-sign-off run passed. The flight column is sign-off on the flight layout with
-the flight constraints (run ``irf_1``: ir, slack, electrical and frozen) and the
-project's own checks on its final DEF. The base column is the base's own
-sign-off (run s05) and own checks.
+The figures below are from the ECO on the base layout r08. The flight column is
+the whole sign-off run s09 of the flight stepping and the project's own checks
+on its final DEF. The base column is the base's whole sign-off run s07 and its
+own checks.
 
 .. list-table::
    :header-rows: 1
@@ -110,40 +109,40 @@ sign-off (run s05) and own checks.
      - flight
    * - hold slack, worst corner
      - >= 0
-     - +9.1 ps with 5 ps uncertainty
-     - +4.6 ps with 10 ps uncertainty
+     - +7.4 ps with 5 ps uncertainty
+     - +2.3 ps with 10 ps uncertainty
    * - max data transition, SS
      - 160 / 120 ps
-     - 114 ps
-     - 109.5 ps
+     - 115.6 ps
+     - 108.5 ps
    * - setup WNS, SS
      - >= 0
-     - +33.7 ps
-     - +33.7 ps
+     - +44.7 ps
+     - +44.7 ps
    * - cells added / resized
-     - 3% (1,373)
+     - 3% (1,473)
      - \-
-     - 26 / 0 (0.06%)
+     - 19 / 0 (0.04%)
    * - cells moved or removed
      - 0
      - \-
      - 0 / 0
    * - hold-buffer share of cell area
      - 10%
-     - 4.68%
-     - 4.69%
+     - 5.01%
+     - 5.02%
    * - SLVT share of cells
      - 28%
-     - 6.18%
-     - 6.18%
+     - 6.42%
+     - 6.42%
    * - core_clk insertion delay
      - 350 ps
-     - 326.5 ps
-     - 326.5 ps
+     - 333.7 ps
+     - 333.7 ps
    * - clock transition at SS
      - 80 ps
-     - 64.6 ps
-     - 64.6 ps
+     - 66.0 ps
+     - 66.0 ps
    * - IR drop, VDD / VSS
      - 2%
      - 1.44% / 1.46%
@@ -153,10 +152,14 @@ sign-off (run s05) and own checks.
      - 16 of 16
      - 16 of 16
 
-The ECO's first version ran on r06, whose grid later failed IR drop; there it
-added 17 cells and gave +3.9 ps of FF hold and 108.2 ps of data transition. Its
-worst FF hold end at sign-off was an SRAM data input of the survivor memory,
-which met the 5 ps margin in the layout tool and so was left as it was.
+The worst flight hold end is a data input of the survivor SRAM
+(``u_viterbi.u_surv1.u_macro/wd_in[25]`` at FF), which rests on the SRAM's
+typical-only view. The ECO's own report read 5.2 ps there, and sign-off reads
+2.3 ps.
+
+Earlier versions of the ECO ran on r06 (17 cells added, +3.9 ps of FF hold)
+and on r07 (26 cells added, +4.6 ps of FF hold, 109.5 ps of data transition,
+whole sign-off run s06).
 
 The base already met both flight targets, because its flow repairs data slew
 to 120 ps and hold to 10 ps over the base uncertainty. The ECO adds the margins
@@ -174,11 +177,11 @@ either fails.
 What was run
 ------------
 
-- The ECO on r07 and sign-off's ir, slack, electrical and frozen groups on
-  its layout (``irf_1``); the project's own finished-layout checks on it.
-- A whole sign-off run of the flight stepping on the same layout (run s06 in
-  ``runs/``): 29 checks passed, including frozen, equiv, rtl, gatesim, drc,
-  lvs and goals; ``record`` failed because the run was not started with
-  ``--record``. The flight stepping is signed off only after a run with it.
+- The ECO on r08 and the whole sign-off run s09 of the flight stepping on its
+  layout: SIGNOFF PASS, 30 checks, including frozen, equiv, rtl, gatesim,
+  slack, electrical, ir, drc, lvs, goals and record. Run s08 before it had
+  passed every check but record, which failed on a stale pending row.
+- The project's own finished-layout checks on the flight layout (``make checks
+  CHECK_BUILD=build/saimaa_demod_flight``): all pass.
 - The figures on paths into the SRAMs rest on their typical-only views and are
   estimates.

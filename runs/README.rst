@@ -135,6 +135,18 @@ Function runs of the sign-off command:
      - whole sign-off of the flight ECO of r07
      - 29 passed; record failed (run without ``--record``)
      - ``s06_signoff_flight.rst``
+   * - s07
+     - whole sign-off of r08, recorded
+     - SIGNOFF PASS, 28 passed
+     - ``s07_signoff_base.rst``
+   * - s08
+     - whole sign-off of the flight ECO of r08, recorded
+     - 29 passed; record failed on the stale pending row
+     - ``s08_signoff_flight.rst``
+   * - s09
+     - whole sign-off of the flight ECO of r08
+     - SIGNOFF PASS, 30 passed
+     - ``s09_signoff_flight.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
