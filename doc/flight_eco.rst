@@ -162,8 +162,8 @@ and on r07 (26 cells added, +4.6 ps of FF hold, 109.5 ps of data transition,
 whole sign-off run s06).
 
 The base already met both flight targets, because its flow repairs data slew
-to 120 ps and hold to 10 ps over the base uncertainty. The ECO adds the margins
-above.
+to 120 ps and hold to 10 ps over the base uncertainty (plan, Size and
+margins). The ECO adds the margins above, which is why it stays small.
 
 Running
 -------

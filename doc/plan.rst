@@ -316,8 +316,31 @@ later netlists keep it.
   is moved by whole rows until its pins sit on M4 tracks. No macro is turned
   by 90 degrees.
 - Pins: ``in_*`` and ``fe_clk`` west, ``out_*`` east, ``core_clk`` and
-  ``core_rst_n`` north, ``scan_*`` south.
+  ``core_rst_n`` north, ``scan_*`` south; on M4 at the west and east edges
+  and on M5 at the north and south edges.
 - Power: M1/M2 rails, M5 and M6 straps (M5 also over the macros to their M4
   pins), narrow M7 straps that carry the vias from M6 to M8, and M8/M9 straps;
   the M9 straps are the block's supply pins.
 
+Size and margins
+----------------
+
+- Cells. The specification estimates about 48,000 placed cells. The sign-off
+  limits plan 96,000 for the size check, twice the estimate on purpose,
+  because synthesis settings alone can move the count by half. That figure is
+  a ceiling for the size check, not a second estimate. The README's table
+  holds placed cells against the estimate: layout r08 has 36,850 synthesized
+  cells (sign-off run s07) and 49,100 placed cells with the scan flops, the
+  clock tree and the repair buffers.
+- Outline. The die fixed at RTL freeze, 185.166 x 149.310 um or 27,647 um2,
+  is held by the sign-off limits as a goal: ``die_area_um2`` at most 27,648.
+  A later netlist must fit this outline.
+- Margins for the flight stepping. The base flow repairs data transition 25%
+  under the 160 ps limit, that is to 120 ps, the flight stepping's limit, and
+  repairs hold 10 ps over the base's 5 ps uncertainty, that is to 15 ps, 5 ps
+  over the flight stepping's 10 ps (``flow/settings.tcl``). The base layout
+  already meets the flight targets before the ECO: on r08 the flow reads
+  hold +3.7 ps with 10 ps of uncertainty, and sign-off read 115.6 ps of
+  worst data transition (run s07). The flight ECO only mends the ends that
+  miss its own 5 ps hold margin or its 108 ps slew aim (9 slew ends on r08).
+  That is why it adds 19 cells (flight ECO note, Margins).

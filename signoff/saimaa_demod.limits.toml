@@ -58,3 +58,7 @@ max = 4.0
 [[goal]]
 figure = "bench_frame_latency_cycles"
 max = 270
+
+[[goal]]
+figure = "die_area_um2"
+max = 27648.0
