@@ -3,7 +3,8 @@ include tools/equiv.mk
 
 DESIGN := saimaa_demod
 BUILD := build/$(DESIGN)
-THREADS ?= 4
+FLIGHT := build/$(DESIGN)_flight
+THREADS ?= 8
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -43,8 +44,6 @@ $(BUILD)/finish.sum: $(BUILD)/4_route.odb FORCE
 	$(call stamp,finish,$< flow/finish.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/gds.sum: $(BUILD)/5_final.def FORCE
 	$(call stamp,gds,$< flow/stream_gds.py,)
-$(BUILD)/views.sum: $(BUILD)/5_final.odb FORCE
-	$(call stamp,views,$< flow/views.tcl constraints/views.sdc $(SDC) $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 # SYNTHESIS
 $(BUILD)/synth.v: $(BUILD)/synth.sum
@@ -83,16 +82,53 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.sum
 gds: $(BUILD)/$(DESIGN).gds
 
 # HAND-OFF VIEWS
-VIEWS := $(BUILD)/views
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/$(DESIGN).gds
-	@mkdir -p $(VIEWS)
-	for corner in ss tt ff; do \
-		VIEW_CORNER=$$corner $(call LAYOUT_RUN,flow/views.tcl) > $(BUILD)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(BUILD)/5_final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/5_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(BUILD)/$(DESIGN).gds $(VIEWS)/$(DESIGN).gds
-views: $(VIEWS)/$(DESIGN).lef
+# Each stepping's set: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each
+# mode. Every LEF, Liberty and SDC is written in a session of its own (flow/views.tcl), the sessions of a
+# stepping side by side. Words: stepping's build folder, stepping.
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_INPUTS := flow/views.tcl tools/view_stamp.tcl constraints/views.sdc constraints/func.sdc constraints/shift.sdc \
+	constraints/flight.sdc $(SDC) $(FLOW_COMMON)
+define write_views
+	@mkdir -p $(1)/views
+	@pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+		RESULTS_DIR=$(1) VIEW_STEPPING=$(2) VIEW_CORNER=$$corner VIEW_MODE= \
+			$(call LAYOUT_RUN,flow/views.tcl) > $(1)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for mode in $(VIEW_MODES); do \
+		RESULTS_DIR=$(1) VIEW_STEPPING=$(2) VIEW_CORNER=ss VIEW_MODE=$$mode \
+			$(call LAYOUT_RUN,flow/views.tcl) > $(1)/views_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then echo "a view session failed; see $(1)/views_*.log"; exit 1; fi
+	cp $(1)/5_final.v $(1)/views/$(DESIGN).v
+	cp $(1)/5_final.spef $(1)/views/$(DESIGN).spef
+	cp $(1)/$(DESIGN).gds $(1)/views/$(DESIGN).gds
+endef
+
+$(BUILD)/views.sum: $(BUILD)/5_final.odb FORCE
+	$(call stamp,views,$< $(BUILD)/5_final.spef $(VIEW_INPUTS),$(LAYOUT_VERSION))
+$(BUILD)/flight_views.sum: $(FLIGHT)/5_final.odb FORCE
+	$(call stamp,flight_views,$< $(FLIGHT)/5_final.spef $(VIEW_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/$(DESIGN).gds
+	$(call write_views,$(BUILD),base)
+$(FLIGHT)/views/$(DESIGN).lef: $(BUILD)/flight_views.sum $(FLIGHT)/$(DESIGN).gds
+	$(call write_views,$(FLIGHT),flight)
+.PHONY: base-views flight-views update-views
+base-views: $(BUILD)/views/$(DESIGN).lef
+flight-views: $(FLIGHT)/views/$(DESIGN).lef
+views: base-views flight-views
+
+# The LEF abstracts, Liberty models and mode SDCs of both steppings are committed under views/, and the
+# sign-off command's rebuilt check compares them with the ones just built. This copies the built ones there.
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
+update-views: views
+	@mkdir -p views/base views/flight
+	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/base/
+	cp $(addprefix $(FLIGHT)/views/,$(COMMITTED_VIEWS)) views/flight/
 
 # PICTURES
 pictures:
@@ -108,7 +144,6 @@ pictures:
 
 # FLIGHT STEPPING
 # The ECO works on the base's routed database and writes the same file names into a folder of its own.
-FLIGHT := build/$(DESIGN)_flight
 FLIGHT_INPUTS := $(BUILD)/5_final.spef eco/flight.tcl tools/layout_options.tcl constraints/flight.sdc \
 	$(FLOW_COMMON) $(SDC)
 .PHONY: flight flight-gds flight-signoff
@@ -131,16 +166,19 @@ $(FLIGHT)/$(DESIGN).gds: $(BUILD)/flight_gds.sum
 flight-gds: $(FLIGHT)/$(DESIGN).gds
 
 # SIGN-OFF
-# Both steppings are judged even when the first fails, and either failure fails the target.
-signoff: gds flight-gds
-	$(SIGNOFF) run signoff/$(DESIGN).toml; base=$$?; \
-	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml; flight=$$?; \
+# Both steppings are judged even when the first fails, and either failure fails the target. The views come
+# first, because the rebuilt check compares the committed ones with them. RELEASE=1 applies the sign-off
+# command's release bars, under which no item may stay open.
+SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS)$(if $(filter 1,$(RELEASE)), --release)
+signoff: views
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); base=$$?; \
+	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml $(SIGNOFF_FLAGS); flight=$$?; \
 	$(MAKE) --no-print-directory checks; own=$$?; \
 	$(MAKE) --no-print-directory checks CHECK_BUILD=$(FLIGHT); own_flight=$$?; \
 	$(MAKE) --no-print-directory xprop; xprop=$$?; \
 	[ $$base -eq 0 ] && [ $$flight -eq 0 ] && [ $$own -eq 0 ] && [ $$own_flight -eq 0 ] && [ $$xprop -eq 0 ]
-flight-signoff: flight-gds
-	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml
+flight-signoff: flight-views
+	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml $(SIGNOFF_FLAGS)
 early: place
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/2_place.def
 
@@ -178,6 +216,7 @@ checks:
 	python3 checks/hold_buffers.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) || failed=1; \
 	checks/scan_shift.sh --netlist $(CHECK_BUILD)/5_final.v $(CHECK_LEFS) $(CHECK_MODELS) \
 		--work $(CHECK_BUILD)/scan_shift || failed=1; \
+	python3 checks/views.py --views $(CHECK_BUILD)/views || failed=1; \
 	[ $$failed -eq 0 ]
 
 # CI

@@ -130,5 +130,32 @@ expect "scan_shift closed clock gate" FAIL "pattern lost on chain 1" \
 expect "xprop status without reset" FAIL "are X or Z after reset" \
     checks/xprop.sh --simulator "$simulator" --work "$work/xprop_bad" --source tests/checks/xprop/unreset_status.v
 
+# HAND-OFF VIEWS
+# The committed base views are the good set; each bad set is a copy with one view changed.
+views_copy() {
+    rm -rf "$work/$1"
+    mkdir -p "$work/$1"
+    cp -R views/base/. "$work/$1/"
+}
+expect "views good" PASS "views" checks/views.py --views views/base
+# in_valid's pin taken from M4 to M5 on the west edge.
+views_copy views_layer
+edit views/base/saimaa_demod.lef '/PIN in_valid/,/END in_valid/s/LAYER M4 ;/LAYER M5 ;/' \
+    "$work/views_layer/saimaa_demod.lef"
+expect "views pin layer" FAIL "in_valid (M5 at 0," checks/views.py --views "$work/views_layer"
+# The SS model handed off as the FF one.
+views_copy views_corners
+cp views/base/saimaa_demod_ss.lib "$work/views_corners/saimaa_demod_ff.lib"
+expect "views FF not faster" FAIL "ff faster than ss" checks/views.py --views "$work/views_corners"
+# out_valid's output budget raised from 555 to 1000 ps, past what its clock-to-output leaves.
+views_copy views_budget
+edit views/base/saimaa_demod_func.sdc '/get_ports {out_valid}/s/^set_output_delay 555.0000 /set_output_delay 1000.0000 /' \
+    "$work/views_budget/saimaa_demod_func.sdc"
+expect "views output budget" FAIL "egress ou ss" checks/views.py --views "$work/views_budget"
+# The TT model missing.
+views_copy views_missing
+rm "$work/views_missing/saimaa_demod_tt.lib"
+expect "views missing corner" FAIL "saimaa_demod_tt.lib" checks/views.py --views "$work/views_missing"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

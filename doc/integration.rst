@@ -11,7 +11,8 @@ Outline and pins
 - Die 185.166 x 149.310 um, core 179.766 x 143.910 um, fixed since RTL
   freeze. Pins: ``in_*`` and ``fe_clk`` on the west edge (the channelizer
   abuts there), ``out_*`` on the east edge, ``core_clk`` and ``core_rst_n`` on
-  the north edge (from the spine), ``scan_*`` on the south edge.
+  the north edge (from the spine), ``scan_*`` on the south edge. Pins are on
+  M4 at the west and east edges and on M5 at the north and south edges.
 - Signal pins and routing use M1 to M7 only. M8 and M9 carry the supply, and
   the M9 straps are the block's VDD and VSS pins. The chip grid joins them on
   M9 or from above.
@@ -86,8 +87,148 @@ must leave room for both.
 Views
 -----
 
-``make views`` writes the hand-off set from the routed database: GDS, LEF
-abstract, Liberty for SS, TT and FF (each written in a session with one corner
-loaded, so the fast view keeps the fast clock-to-output), the Verilog netlist,
-SPEF and the SDC of each mode. The SRAMs have typical-only timing views, so
-figures that rest on them carry a 10% derate and are estimates.
+``make views`` writes the hand-off set of each stepping from its routed
+database, into ``build/saimaa_demod/views/`` (base) and
+``build/saimaa_demod_flight/views/`` (flight):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - committed
+   * - layout
+     - ``saimaa_demod.gds``
+     - no
+   * - abstract
+     - ``saimaa_demod.lef``
+     - ``views/base/``, ``views/flight/``
+   * - timing models at SS, TT and FF
+     - ``saimaa_demod_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``views/base/``, ``views/flight/``
+   * - constraints of the ``func`` and ``shift`` modes
+     - ``saimaa_demod_func.sdc``, ``saimaa_demod_shift.sdc``
+     - ``views/base/``, ``views/flight/``
+   * - netlist and parasitics
+     - ``saimaa_demod.v``, ``saimaa_demod.spef``
+     - no
+
+Each LEF, Liberty and SDC is written by ``flow/views.tcl`` in a session of
+its own. Each Liberty model is written with only its corner loaded, so the
+fast model keeps the fast clock-to-output and does not hide hold at the top.
+The models leave out the port driver, which a model would count into every
+arc, and leave ``scan_en`` free, so that they hold the arcs of both modes at
+the functional periods. Each mode's SDC is the sign-off constraint file of
+that mode with its port budgets resolved against the layout's clock arrivals
+(``-reference_pin``); the flight stepping's SDCs carry its 10 ps of hold
+uncertainty and 120 ps data transition limit. The first line of each file
+says which target wrote it. ``make update-views`` copies the LEF, Liberty and
+SDC files into ``views/``, and the sign-off command's rebuilt check compares
+the committed copies with the ones just built on every whole run.
+
+The flight stepping has its own netlist, parasitics and models, because of
+its 19 ECO cells. Its LEF differs from the base's only in its first line, and
+its port arcs from the base's by at most 0.1 ps, because the ECO cells sit
+inside the block, off the port paths.
+
+The SRAMs have typical-only timing views, so figures that rest on them carry
+a 10% derate and are estimates.
+
+What the views give
+~~~~~~~~~~~~~~~~~~~
+
+Read by ``checks/views.py`` (``make checks``) from the views of layout r08,
+both steppings. The check holds the LEF to the plan (size, each signal pin on
+its edge and layer, clock pins marked as clocks, supply pins on M9), the
+models to the LEF's pins, FF faster than TT and TT than SS, and each port's
+arcs to the budget that its mode's SDC gives it. Tables are read at 20 ps of
+input transition and 4 fF of output load; times in ps from the clock pin.
+
+Insertion delay, early and late clock tree paths of the models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 199.3 / 302.8
+     - 148.1 / 226.1
+     - 116.5 / 181.2
+   * - ``fe_clk``
+     - 109.4 / 131.0
+     - 81.3 / 98.0
+     - 64.9 / 79.2
+
+The models' tree paths carry no OCV derate. With the constraints' 5% derate,
+the insertion-delay check reads 333.7 ps at SS to the latest sink, the clock
+pin of SRAM bank 2 (317.8 ps without the derate), against the limit of
+350 ps. The two steppings agree to 0.01 ps.
+
+Worst arc of each interface, SS / TT / FF, and the smallest margin that it
+leaves against the budget of the integration note (setup at SS, hold at any
+corner, with the stepping's hold uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - worst arc
+     - SS / TT / FF
+     - setup margin
+     - hold margin, base / flight
+   * - ``in_valid``, ``in_hdr``, ``in_data`` on ``fe_clk``
+     - setup; hold
+     - 235.2 / 155.5 / 112.8; 29.1 / 29.0 / 28.1
+     - 304.5
+     - 38.9 / 33.9
+   * - ``in_ready`` on ``fe_clk``
+     - clock to output, late; early
+     - 253.9 / 180.6 / 139.1; 234.3 / 168.8 / 130.0
+     - 526.3
+     - 53.0 / 48.0
+   * - ``core_rst_n`` on ``core_clk``
+     - setup; hold
+     - -28.2 / -35.1 / -34.9; 102.1 / 88.5 / 77.8
+     - 308.2
+     - 66.0 / 61.0
+   * - ``out_ready`` on ``core_clk``
+     - setup; hold
+     - 102.4 / 64.5 / 42.1; 98.0 / 77.5 / 66.0
+     - 172.5
+     - 77.8 / 72.8
+   * - ``out_*`` on ``core_clk``
+     - clock to output, late; early
+     - 529.7 / 376.8 / 289.9; 421.0 / 302.4 / 233.7
+     - 247.3
+     - 79.8 / 74.8
+   * - ``scan_in``, ``scan_en`` on ``core_clk`` (shift)
+     - setup; hold
+     - 253.3 / 168.2 / 128.1; 174.9 / 128.1 / 100.6
+     - 6,465.6
+     - 43.3 / 38.3
+   * - ``scan_out[0:14]`` on ``core_clk`` (shift)
+     - clock to output, late; early
+     - 498.5 / 355.7 / 272.9; 327.9 / 239.9 / 188.2
+     - 6,722.6
+     - 34.4 / 29.4
+   * - ``scan_in[15]``, ``scan_en`` on ``fe_clk`` (shift)
+     - setup; hold
+     - 208.5 / 149.2 / 119.9; 50.6 / 31.4 / 17.3
+     - 6,641.3
+     - 49.7 / 44.7
+   * - ``scan_out[15]`` on ``fe_clk`` (shift)
+     - clock to output, late; early
+     - 357.4 / 249.8 / 189.5; 330.7 / 233.6 / 177.1
+     - 6,732.9
+     - 100.1 / 95.1
+
+The budgets count from the mean arrival at the block's registers, which the
+model does not give; the check takes it as the midpoint of the early and late
+tree paths, so the margins are estimates within some tens of ps. Sign-off
+times the same ports exactly from the layout, and they meet their budgets
+there. The hold margins are smallest at FF, as expected, and every margin is
+positive at every corner in both steppings. The smallest, 29.4 ps on the
+flight stepping's ``scan_out[9]`` at FF, is on a 100 MHz shift path.

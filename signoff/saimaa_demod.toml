@@ -98,3 +98,18 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# HAND-OFF VIEWS
+# The committed LEF abstract, Liberty models and mode SDCs (make update-views) against the ones that
+# make views has just built from this layout.
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/saimaa_demod/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/saimaa_demod/views/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built = "build/saimaa_demod/views/*.sdc"

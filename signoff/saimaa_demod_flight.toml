@@ -125,3 +125,18 @@ min = 0.0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0
+
+# HAND-OFF VIEWS
+# The committed LEF abstract, Liberty models and mode SDCs (make update-views) against the ones that
+# make views has just built from this layout.
+[[rebuilt]]
+committed = "views/flight/*.lef"
+built = "build/saimaa_demod_flight/views/*.lef"
+
+[[rebuilt]]
+committed = "views/flight/*.lib"
+built = "build/saimaa_demod_flight/views/*.lib"
+
+[[rebuilt]]
+committed = "views/flight/*.sdc"
+built = "build/saimaa_demod_flight/views/*.sdc"
