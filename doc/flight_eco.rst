@@ -98,7 +98,8 @@ Results
 The figures below are from the ECO on the base layout r08. The flight column is
 the whole sign-off run s09 of the flight stepping and the project's own checks
 on its final DEF. The base column is the base's whole sign-off run s07 and its
-own checks.
+own checks. The release run s10 rebuilt both steppings from a clean checkout
+and repeated every figure.
 
 .. list-table::
    :header-rows: 1
@@ -183,5 +184,9 @@ What was run
   passed every check but record, which failed on a stale pending row.
 - The project's own finished-layout checks on the flight layout (``make checks
   CHECK_BUILD=build/saimaa_demod_flight``): all pass.
+- The release run s10 (``make signoff RELEASE=1`` from a clean checkout of
+  commit 3049eaf): the ECO rebuilt with the same 19 cells, SIGNOFF PASS with
+  the release bars (31 checks, rebuilt and record among them), and the own
+  checks pass, the views check among them.
 - The figures on paths into the SRAMs rest on their typical-only views and are
   estimates.

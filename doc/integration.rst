@@ -137,8 +137,9 @@ a 10% derate and are estimates.
 What the views give
 ~~~~~~~~~~~~~~~~~~~
 
-Read by ``checks/views.py`` (``make checks``) from the views of layout r08,
-both steppings. The check holds the LEF to the plan (size, each signal pin on
+Read by ``checks/views.py`` (``make checks``) in the release run s10 of
+commit 3049eaf, from the views that the run rebuilt of layout r08 and its
+flight ECO, which equal the committed ones. The check holds the LEF to the plan (size, each signal pin on
 its edge and layer, clock pins marked as clocks, supply pins on M9), the
 models to the LEF's pins, FF faster than TT and TT than SS, and each port's
 arcs to the budget that its mode's SDC gives it. Tables are read at 20 ps of

@@ -147,6 +147,12 @@ Function runs of the sign-off command:
      - whole sign-off of the flight ECO of r08
      - SIGNOFF PASS, 30 passed
      - ``s09_signoff_flight.rst``
+   * - s10
+     - release 1.0: ``make signoff RELEASE=1`` from a clean checkout of
+       commit 3049eaf, both steppings rebuilt from RTL with their views
+     - SIGNOFF PASS with the release bars: base 30 passed, flight 31
+       passed, rebuilt and record compared; own checks pass
+     - ``s10_release.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
