@@ -2,8 +2,24 @@ include tools/tools.mk
 include tools/equiv.mk
 
 DESIGN := saimaa_demod
+# SPEED GRADES
+# GRADE=base is the 900 MHz design, which the flight stepping is an ECO of; GRADE=fast is the 1 GHz grade
+# of the same RTL and outline, with its own constraints, settings (flow/fast.tcl), build and configuration.
+GRADE ?= base
+ifeq ($(GRADE),base)
 BUILD := build/$(DESIGN)
+CONFIG := signoff/$(DESIGN).toml
+SDC_PREFIX :=
+GRADE_INPUTS :=
+else
+BUILD := build/$(DESIGN)_$(GRADE)
+CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+SDC_PREFIX := $(GRADE)_
+GRADE_INPUTS := flow/$(GRADE).tcl views/base/$(DESIGN).lef
+endif
 FLIGHT := build/$(DESIGN)_flight
+FAST := build/$(DESIGN)_fast
+OUT_SUFFIX := $(if $(SDC_PREFIX),_$(GRADE))
 THREADS ?= 8
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
@@ -11,13 +27,16 @@ SIGNOFF ?= signoff
 
 export RESULTS_DIR := $(BUILD)
 export THREADS
+export FLOW_GRADE := $(GRADE)
 
 RTL := $(sort $(wildcard rtl/*.v))
-SDC := constraints/flow.sdc constraints/clocks.sdc constraints/interface.sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_SDC := constraints/$(SDC_PREFIX)flow.sdc
+FUNC_SDC := constraints/$(SDC_PREFIX)func.sdc
+SDC := $(FLOW_SDC) constraints/clocks.sdc constraints/interface.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(GRADE_INPUTS)
 
 .PHONY: all synth floorplan place cts route finish gds views signoff early pictures clean FORCE
-.PHONY: equiv check-floorplan check-selftest xprop ci ci-signoff ci-model ci-early
+.PHONY: equiv check-floorplan check-selftest check-grade xprop ci ci-signoff ci-model ci-early
 all: gds
 
 # CONTENT STAMPS
@@ -47,7 +66,7 @@ $(BUILD)/gds.sum: $(BUILD)/5_final.def FORCE
 
 # SYNTHESIS
 $(BUILD)/synth.v: $(BUILD)/synth.sum
-	$(call SYNTH_RUN,$(DESIGN),$@,$(BUILD),constraints/flow.sdc,$(RTL)) > $(BUILD)/synth.log 2>&1
+	$(call SYNTH_RUN,$(DESIGN),$@,$(BUILD),$(FLOW_SDC),$(RTL)) > $(BUILD)/synth.log 2>&1
 synth: $(BUILD)/synth.v
 
 # LAYOUT
@@ -82,12 +101,12 @@ $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.sum
 gds: $(BUILD)/$(DESIGN).gds
 
 # HAND-OFF VIEWS
-# Each stepping's set: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each
-# mode. Every LEF, Liberty and SDC is written in a session of its own (flow/views.tcl), the sessions of a
-# stepping side by side. Words: stepping's build folder, stepping.
+# Each stepping's and grade's set: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and an SDC
+# for each mode. Every LEF, Liberty and SDC is written in a session of its own (flow/views.tcl), the
+# sessions of a set side by side. Words: build folder, stepping or grade.
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift
-VIEW_INPUTS := flow/views.tcl tools/view_stamp.tcl constraints/views.sdc constraints/func.sdc constraints/shift.sdc \
+VIEW_INPUTS := flow/views.tcl tools/view_stamp.tcl constraints/$(SDC_PREFIX)views.sdc $(FUNC_SDC) constraints/shift.sdc \
 	constraints/flight.sdc $(SDC) $(FLOW_COMMON)
 define write_views
 	@mkdir -p $(1)/views
@@ -113,22 +132,39 @@ $(BUILD)/flight_views.sum: $(FLIGHT)/5_final.odb FORCE
 	$(call stamp,flight_views,$< $(FLIGHT)/5_final.spef $(VIEW_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/$(DESIGN).gds
-	$(call write_views,$(BUILD),base)
+	$(call write_views,$(BUILD),$(GRADE))
 $(FLIGHT)/views/$(DESIGN).lef: $(BUILD)/flight_views.sum $(FLIGHT)/$(DESIGN).gds
 	$(call write_views,$(FLIGHT),flight)
-.PHONY: base-views flight-views update-views
-base-views: $(BUILD)/views/$(DESIGN).lef
+.PHONY: own-views base-views flight-views fast-views update-views
+own-views: $(BUILD)/views/$(DESIGN).lef
+base-views:
+	$(MAKE) --no-print-directory GRADE=base own-views
+fast-views:
+	$(MAKE) --no-print-directory GRADE=fast own-views
+ifeq ($(GRADE),base)
 flight-views: $(FLIGHT)/views/$(DESIGN).lef
-views: base-views flight-views
+views: base-views flight-views fast-views
+else
+views: own-views
+endif
 
-# The LEF abstracts, Liberty models and mode SDCs of both steppings are committed under views/, and the
-# sign-off command's rebuilt check compares them with the ones just built. This copies the built ones there.
+# The LEF abstracts, Liberty models and mode SDCs of the steppings and the grade are committed under
+# views/, and the sign-off command's rebuilt check compares them with the ones just built. This copies the
+# built ones there.
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
 update-views: views
-	@mkdir -p views/base views/flight
-	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/base/
+	@mkdir -p views/base views/flight views/fast
+	cp $(addprefix build/$(DESIGN)/views/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix $(FLIGHT)/views/,$(COMMITTED_VIEWS)) views/flight/
+	cp $(addprefix $(FAST)/views/,$(COMMITTED_VIEWS)) views/fast/
+
+# PATH CLASSES
+# The worst setup path of each class of the plan on the routed layout, at SS: $(BUILD)/5_final.classes.rpt.
+# CLASS_SDC=FILE times it against another mode file, into 5_final.classes.NAME.rpt.
+.PHONY: path-classes
+path-classes: $(BUILD)/5_final.odb
+	CLASS_SDC=$(CLASS_SDC) $(call LAYOUT_RUN,flow/path_classes.tcl) > $(BUILD)/path_classes.log 2>&1
 
 # PICTURES
 pictures:
@@ -139,7 +175,7 @@ pictures:
 		fi; \
 	done
 	# The README's small picture of the routed layout, 0.4 um a pixel.
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/5_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/5_final.def PICTURE_PNG=doc/layout$(OUT_SUFFIX).png PICTURE_RESOLUTION=0.4 \
 		$(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture_readme.log 2>&1
 
 # FLIGHT STEPPING
@@ -166,21 +202,27 @@ $(FLIGHT)/$(DESIGN).gds: $(BUILD)/flight_gds.sum
 flight-gds: $(FLIGHT)/$(DESIGN).gds
 
 # SIGN-OFF
-# Both steppings are judged even when the first fails, and either failure fails the target. The views come
-# first, because the rebuilt check compares the committed ones with them. RELEASE=1 applies the sign-off
-# command's release bars, under which no item may stay open.
+# The base, the flight stepping and the 1 GHz grade are judged even when one fails, and any failure fails
+# the target. The views come first, because the rebuilt check compares the committed ones with them.
+# RELEASE=1 applies the sign-off command's release bars, under which no item may stay open.
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS)$(if $(filter 1,$(RELEASE)), --release)
 signoff: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); base=$$?; \
 	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml $(SIGNOFF_FLAGS); flight=$$?; \
-	$(MAKE) --no-print-directory checks; own=$$?; \
-	$(MAKE) --no-print-directory checks CHECK_BUILD=$(FLIGHT); own_flight=$$?; \
+	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS); fast=$$?; \
+	$(MAKE) --no-print-directory GRADE=base checks; own=$$?; \
+	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(FLIGHT); own_flight=$$?; \
+	$(MAKE) --no-print-directory GRADE=fast checks; own_fast=$$?; \
 	$(MAKE) --no-print-directory xprop; xprop=$$?; \
-	[ $$base -eq 0 ] && [ $$flight -eq 0 ] && [ $$own -eq 0 ] && [ $$own_flight -eq 0 ] && [ $$xprop -eq 0 ]
+	[ $$base -eq 0 ] && [ $$flight -eq 0 ] && [ $$fast -eq 0 ] && [ $$own -eq 0 ] && [ $$own_flight -eq 0 ] && \
+		[ $$own_fast -eq 0 ] && [ $$xprop -eq 0 ]
 flight-signoff: flight-views
 	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml $(SIGNOFF_FLAGS)
+# One grade alone: make grade-signoff GRADE=fast.
+grade-signoff: own-views
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 early: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/2_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/2_place.def
 
 # EQUIVALENCE
 # The placed netlist, with its scan flops and chains, against the RTL.
@@ -194,17 +236,23 @@ check-floorplan: place
 	python3 checks/floorplan.py --def $(BUILD)/2_place.def $(CHECK_LEFS) --settings flow/settings.tcl
 check-selftest:
 	checks/selftest.sh
+# The grade's design description is the base's with the grade's periods.
+check-grade:
+	python3 checks/grade_design.py --base design.json --grade designs/$(DESIGN)_fast.json \
+		--limits signoff/$(DESIGN)_fast.limits.toml
 xprop:
 	checks/xprop.sh --work build/checks/xprop
 
 # FINISHED-LAYOUT CHECKS
-# The targets that the sign-off command does not measure, on either stepping's finished layout:
-# make checks, or make checks CHECK_BUILD=build/saimaa_demod_flight.
+# The targets that the sign-off command does not measure, on a finished layout with its grade's
+# constraints: make checks, make checks CHECK_BUILD=build/saimaa_demod_flight, or make checks GRADE=fast.
+# The grade's pins must also stand as in the base's committed abstract.
 CHECK_BUILD ?= $(BUILD)
+CHECK_PINS := $(if $(SDC_PREFIX),--pins-as views/base/$(DESIGN).lef)
 CHECK_LIBS := --lib '$(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*' \
 	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,--lib $(PLATFORM)/lib/NLDM/$(macro).lib)
 CHECK_TIMING = --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) $(CHECK_LIBS) --spef $(CHECK_BUILD)/5_final.spef \
-	--sdc constraints/func.sdc
+	--sdc $(FUNC_SDC)
 CHECK_MODELS := $(foreach model,$(wildcard rtl/macros/*.v),--model $(model))
 .PHONY: checks
 checks:
@@ -216,33 +264,45 @@ checks:
 	python3 checks/hold_buffers.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) || failed=1; \
 	checks/scan_shift.sh --netlist $(CHECK_BUILD)/5_final.v $(CHECK_LEFS) $(CHECK_MODELS) \
 		--work $(CHECK_BUILD)/scan_shift || failed=1; \
-	python3 checks/views.py --views $(CHECK_BUILD)/views || failed=1; \
+	python3 checks/views.py --views $(CHECK_BUILD)/views $(CHECK_PINS) || failed=1; \
 	[ $$failed -eq 0 ]
 
 # CI
 # Every item runs whatever the others gave, so that one run shows all failures. Items that need the
-# placed design count as failed without it, rather than start the flow again.
+# placed design count as failed without it, rather than start the flow again. The 1 GHz grade is taken
+# through global placement, its equivalence proof and its early sign-off too.
 CI_LOGS := build/ci
 SIGNOFF_JOBS ?= 8
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_ITEMS := ci-signoff ci-model place equiv ci-early check-floorplan xprop check-selftest
+CI_ITEMS := ci-signoff ci-model place equiv ci-early check-floorplan check-grade fast-place fast-equiv \
+	fast-early xprop check-selftest
 CI_AFTER_PLACE := equiv ci-early check-floorplan
+CI_AFTER_FAST_PLACE := fast-equiv fast-early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_checks
 ci-model:
 	python3 model/test_model.py
 ci-early: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(BUILD)/2_place.def --out build/signoff/ci_early
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/2_place.def --out build/signoff/ci_early$(OUT_SUFFIX)
+.PHONY: fast-place fast-equiv fast-early
+fast-place:
+	$(MAKE) --no-print-directory GRADE=fast place
+fast-equiv:
+	$(MAKE) --no-print-directory GRADE=fast equiv
+fast-early:
+	$(MAKE) --no-print-directory GRADE=fast ci-early
 
 ci:
 	@mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; placed=1; \
+	@passed=0; failed=0; placed=1; fast_placed=1; \
 	for item in $(CI_ITEMS); do \
 		log=$(CI_LOGS)/$$item.log; \
 		start=$$(date +%s); \
 		if [ $$placed -eq 0 ] && echo " $(CI_AFTER_PLACE) " | grep -q " $$item "; then \
 			echo "not run, because the flow stopped before placement" > $$log; status=1; \
+		elif [ $$fast_placed -eq 0 ] && echo " $(CI_AFTER_FAST_PLACE) " | grep -q " $$item "; then \
+			echo "not run, because the grade's flow stopped before placement" > $$log; status=1; \
 		else \
 			$(MAKE) --no-print-directory $$item > $$log 2>&1; status=$$?; \
 		fi; \
@@ -253,6 +313,7 @@ ci:
 		else \
 			failed=$$((failed + 1)); \
 			if [ $$item = place ]; then placed=0; log=$$(ls -t $(BUILD)/*.log | head -n 1); fi; \
+			if [ $$item = fast-place ]; then fast_placed=0; log=$$(ls -t $(FAST)/*.log | head -n 1); fi; \
 			printf "FAIL  %-16s %5d s  %s\n" $$item $$seconds $$log; \
 			tail -n 15 $$log | sed 's/^/      /'; \
 		fi; \

@@ -156,6 +156,26 @@ expect "views output budget" FAIL "egress ou ss" checks/views.py --views "$work/
 views_copy views_missing
 rm "$work/views_missing/saimaa_demod_tt.lib"
 expect "views missing corner" FAIL "saimaa_demod_tt.lib" checks/views.py --views "$work/views_missing"
+# in_valid's pin moved two tracks north along its edge, against the base's abstract that a grade must
+# keep; the edge and layer checks pass it.
+views_copy views_moved
+edit views/base/saimaa_demod.lef '/PIN in_valid/,/END in_valid/s/RECT  0 100.032 0.084 100.056 ;/RECT  0 100.128 0.084 100.152 ;/' \
+    "$work/views_moved/saimaa_demod.lef"
+expect "views pin moved" FAIL "pins differ from views/base/saimaa_demod.lef: in_valid" \
+    checks/views.py --views "$work/views_moved" --pins-as views/base/saimaa_demod.lef
+
+# GRADE DESIGN DESCRIPTION
+grade="--base design.json --limits signoff/saimaa_demod_fast.limits.toml"
+expect "grade design good" PASS "grade_design" \
+    checks/grade_design.py $grade --grade designs/saimaa_demod_fast.json
+# The grade's description loses an RTL file.
+edit designs/saimaa_demod_fast.json '/"rtl\/egress.v",/d' "$work/grade_files.json"
+expect "grade design file list" FAIL "'files' differs from the base's" \
+    checks/grade_design.py $grade --grade "$work/grade_files.json"
+# The grade's core_clk target left at the base's period.
+edit designs/saimaa_demod_fast.json 's/"target_ns": 1.0$/"target_ns": 1.111/' "$work/grade_target.json"
+expect "grade design target" FAIL "core_clk target_ns 1.111 is not the limits' 1 ns" \
+    checks/grade_design.py $grade --grade "$work/grade_target.json"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,7 +2,8 @@
 """Reads a stepping's hand-off views as chip integration would and holds them to the plan.
 
 The LEF abstract: the block's size, each signal pin on its edge and layer, clock pins marked as clocks,
-the supply pins on M9. The Liberty models at SS, TT and FF: every port has its arcs, FF is faster than TT
+the supply pins on M9; with --pins-as, every pin's layer and shapes as in another abstract, for a grade
+that must replace that one in the chip top. The Liberty models at SS, TT and FF: every port has its arcs, FF is faster than TT
 and TT than SS, the insertion delay meets its limit, and each port's arcs leave a margin against the
 budget that the mode's SDC gives it. Prints the figures that integration needs, one table a corner.
 """
@@ -328,6 +329,25 @@ def check_lef(report, path):
     return {name for name in block.pins if name not in SUPPLIES}
 
 
+def check_same_pins(report, path, reference):
+    """Every pin of the abstract, supplies too, on the same layers and shapes as in the reference."""
+    pins = design_files.read_lefs([path]).macros[DESIGN].pins
+    library = design_files.read_lefs([reference])
+    if DESIGN not in library.macros:
+        raise CheckError(f"{reference}: no macro {DESIGN}")
+    wanted = library.macros[DESIGN].pins
+    differ = sorted(set(pins) ^ set(wanted))
+    for name in sorted(set(pins) & set(wanted)):
+        got = sorted(pins[name].shapes)
+        want = sorted(wanted[name].shapes)
+        if len(got) != len(want) or any(a[0] != b[0] or any(abs(p - q) > EDGE_TOLERANCE
+                                                              for p, q in zip(a[1:], b[1:]))
+                                        for a, b in zip(got, want)):
+            differ.append(name)
+    report.item("lef pins as reference", not differ, f"{len(pins)} pins as in {reference}" if not differ
+                else f"{len(differ)} pins differ from {reference}: {' '.join(differ[:6])}")
+
+
 def interface_figures(model, budgets, patterns, mode):
     """Worst arcs of an interface at one corner, and the margins they leave against the mode's budgets.
 
@@ -385,11 +405,14 @@ def main():
     parser = design_files.CheckParser(NAME, description=__doc__.splitlines()[0])
     parser.add_argument("--views", required=True, help="a stepping's views folder")
     parser.add_argument("--stepping", default="", help="name printed with the figures")
+    parser.add_argument("--pins-as", default="", help="an abstract whose pins these must equal")
     options = parser.parse_args()
     folder = Path(options.views)
     report = Report()
 
     lef_pins = check_lef(report, folder / f"{DESIGN}.lef")
+    if options.pins_as:
+        check_same_pins(report, folder / f"{DESIGN}.lef", options.pins_as)
     models = {corner: Model(folder / f"{DESIGN}_{corner}.lib") for corner in CORNERS}
     budgets = {mode: Budgets(folder / f"{DESIGN}_{mode}.sdc") for mode in MODES}
 

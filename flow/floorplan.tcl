@@ -221,7 +221,50 @@ set_io_pin_constraint -pin_names {core_clk core_rst_n} -region "top:$north_x0-$n
 set_io_pin_constraint -pin_names {out_valid out_last out_status out_data[*] out_ready} -region "right:$band_y0-$band_y1"
 set south_x1 [expr {$bank_x0 - 4.0}]
 set_io_pin_constraint -pin_names {scan_en scan_in[*] scan_out[*]} -region "bottom:[expr {$core_x0 + 4.0}]-$south_x1"
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
+# A grade that replaces the base in the chip top takes every signal pin's layer and shape from the
+# base's abstract instead.
+proc place_pins_as {lef} {
+    set file [open $lef]
+    set lines [split [read $file] "\n"]
+    close $file
+    # Each pin's use, layers and rectangles, line by line.
+    set pins {}
+    set pin ""
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set pin [lindex $words 1]; dict set pins $pin {use SIGNAL layer {} rects {}} }
+            USE { if {$pin ne ""} { dict set pins $pin use [lindex $words 1] } }
+            LAYER { if {$pin ne ""} { dict set pins $pin layer [lindex $words 1] } }
+            RECT {
+                if {$pin ne ""} { dict with pins $pin { lappend rects [list $layer {*}[lrange $words 1 4]] } }
+            }
+            END { if {[lindex $words 1] eq $pin} { set pin "" } }
+        }
+    }
+    set placed 0
+    dict for {name pin} $pins {
+        if {[dict get $pin use] in {POWER GROUND}} continue
+        set rects [dict get $pin rects]
+        if {[llength $rects] != 1} { error "pin $name of $lef has [llength $rects] rectangles, not one" }
+        lassign [lindex $rects 0] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    set signals 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { incr signals }
+    }
+    if {$placed != $signals} { error "$lef places $placed pins of $signals" }
+    puts "pins: $placed placed as in $lef"
+}
+if {$fixed_pins eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5
+} else {
+    place_pins_as $fixed_pins
+}
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

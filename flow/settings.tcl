@@ -91,3 +91,17 @@ foreach flavour {L R SL} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# MODE FILES
+# The sign-off file of each mode, and the file that the views' timing models are written from.
+set mode_sdcs {func constraints/func.sdc shift constraints/shift.sdc}
+set views_sdc constraints/views.sdc
+# An abstract whose pin shapes the floorplan takes over; empty, the floorplan places the pins itself.
+set fixed_pins ""
+
+# SPEED GRADE
+# A speed grade's build (make's GRADE, passed as FLOW_GRADE) takes this flow with the grade's own
+# settings on top: flow/GRADE.tcl.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "base"} {
+    source flow/$::env(FLOW_GRADE).tcl
+}

@@ -3,7 +3,8 @@ source flow/common.tcl
 
 # HAND-OFF VIEWS
 # Each session writes one view of one stepping's routed database:
-#   VIEW_STEPPING  base or flight; names the libraries and picks the stepping's mode files
+#   VIEW_STEPPING  base, flight or fast; names the libraries and picks the mode files (the grade's
+#                  come from its settings, flow/fast.tcl)
 #   VIEW_CORNER    ss, tt or ff
 #   VIEW_MODE      empty for the Liberty of the corner (and the LEF abstract at ss), or func or shift for
 #                  that mode's SDC
@@ -28,7 +29,7 @@ file mkdir $views
 if {$mode eq ""} {
     # The timing model leaves the port driver out, because it would count the driver into every arc, and
     # leaves scan_en free, so that it holds the arcs of both modes at the functional periods.
-    read_sdc constraints/views.sdc
+    read_sdc $views_sdc
     set_propagated_clock [all_clocks]
     set lib $views/${design}_$corner.lib
     write_timing_model -library_name ${design}_${stepping}_$corner $lib
@@ -43,7 +44,7 @@ if {$mode eq ""} {
 } else {
     # The mode's sign-off constraints, with the port budgets resolved against this layout's clock arrivals.
     # The flight file reads the base mode file named by flight_base_sdc and adds the flight margins.
-    set mode_sdc constraints/$mode.sdc
+    set mode_sdc [dict get $mode_sdcs $mode]
     if {$stepping eq "flight"} {
         set ::flight_base_sdc $mode_sdc
         read_sdc constraints/flight.sdc
