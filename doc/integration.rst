@@ -22,10 +22,11 @@ Outline and pins
 Clocks and reset
 ----------------
 
-- ``core_clk`` 900 MHz. The block's insertion delay is at most 350 ps to
-  every sink, SRAMs and gated leaves included, so the router's and the
-  channelizer's port registers can be timed off the same spine. The Liberty
-  view gives the exact latency per corner.
+- ``core_clk`` 900 MHz, or 1 GHz for the grade at the end of this note. The
+  block's insertion delay is at most 350 ps to every sink, SRAMs and gated
+  leaves included, so the router's and the channelizer's port registers can
+  be timed off the same spine. The Liberty view gives the exact latency per
+  corner.
 - ``fe_clk`` 800 MHz from the channelizer, asynchronous to ``core_clk``. It
   must run while ``core_rst_n`` is low and for 24 ``fe_clk`` cycles after,
   because the ``fe_clk`` side of the ingress FIFO is reset through a request
@@ -84,12 +85,60 @@ The block's own static IR drop is held to 2% of the supply on each rail, with
 grid's drop to the block's M9 pins comes on top of that, so the chip budget
 must leave room for both.
 
+The workload power of the sign-off runs is mostly the SRAMs', and most of
+that is their clock pins: the kit's SRAM Liberty gives 1.345 pJ of internal
+energy on each clock edge with no condition on the chip enable, so each of
+the 14 macros is charged on every cycle whether it is accessed or not. The
+per-macro figures above are added on top. The logic, the clock tree and the
+leakage of the standard cells take about a sixth of the total. Split by
+``runs/power_split.py`` from the runs' per-instance power, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - 900 MHz, base (run s10)
+     - 1 GHz grade (run s11)
+   * - SRAM clock-pin internal power, 14 macros
+     - 33.88 (2.42 a macro)
+     - 37.69 (2.69 a macro)
+   * - SRAM leakage and pin switching
+     - 1.86
+     - 1.86
+   * - per-macro figures added by the analysis
+     - 15.60
+     - 15.60
+   * - SRAMs together
+     - 51.34
+     - 55.15
+   * - clock tree
+     - 2.06
+     - 2.35
+   * - registers
+     - 3.24
+     - 3.35
+   * - combinational logic
+     - 5.18
+     - 5.53
+   * - logic, clock tree and leakage together
+     - 10.48
+     - 11.23
+   * - workload power
+     - 61.83
+     - 66.38
+
+The flight stepping's split equals the base's to 0.01 mW (run s10). The
+SRAM figures rest on the kit's typical-only views, so they are estimates; a
+memory whose Liberty charges the clock pin only while enabled would lower
+the SRAM part with the access rate.
+
 Views
 -----
 
-``make views`` writes the hand-off set of each stepping from its routed
-database, into ``build/saimaa_demod/views/`` (base) and
-``build/saimaa_demod_flight/views/`` (flight):
+``make views`` writes the hand-off set of each stepping and of the 1 GHz
+grade from its routed database, into ``build/saimaa_demod/views/`` (base),
+``build/saimaa_demod_flight/views/`` (flight) and
+``build/saimaa_demod_fast/views/`` (grade):
 
 .. list-table::
    :header-rows: 1
@@ -102,13 +151,13 @@ database, into ``build/saimaa_demod/views/`` (base) and
      - no
    * - abstract
      - ``saimaa_demod.lef``
-     - ``views/base/``, ``views/flight/``
+     - ``views/base/``, ``views/flight/``, ``views/fast/``
    * - timing models at SS, TT and FF
      - ``saimaa_demod_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``views/base/``, ``views/flight/``
+     - ``views/base/``, ``views/flight/``, ``views/fast/``
    * - constraints of the ``func`` and ``shift`` modes
      - ``saimaa_demod_func.sdc``, ``saimaa_demod_shift.sdc``
-     - ``views/base/``, ``views/flight/``
+     - ``views/base/``, ``views/flight/``, ``views/fast/``
    * - netlist and parasitics
      - ``saimaa_demod.v``, ``saimaa_demod.spef``
      - no
@@ -233,3 +282,98 @@ times the same ports exactly from the layout, and they meet their budgets
 there. The hold margins are smallest at FF, as expected, and every margin is
 positive at every corner in both steppings. The smallest, 29.4 ps on the
 flight stepping's ``scan_out[9]`` at FF, is on a 100 MHz shift path.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade (``views/fast/``) is the same RTL closed with ``core_clk`` at
+1.000 ns, as a drop-in for the same place in the chip top. Its outline,
+supply pins and every signal pin's layer and shape equal the base's, which
+``checks/views.py --pins-as views/base/saimaa_demod.lef`` holds on every
+build; its obstructions, models and SDCs are its own, so the top takes all
+of its views, not the LEF alone. ``fe_clk``, the scan shift and every port
+budget stay as above, so at 1 GHz the outputs keep 445 ps inside the block
+instead of 556 ps. The scan ports' functional budget is 30% of the period,
+300 ps.
+
+Read by ``checks/views.py`` (``make checks GRADE=fast``) from the views of
+layout r09 that run s11 compared with the committed ones. Insertion delay,
+early and late tree paths of the models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 203.4 / 292.3
+     - 147.4 / 217.7
+     - 115.7 / 174.8
+   * - ``fe_clk``
+     - 113.7 / 133.4
+     - 84.0 / 100.2
+     - 67.0 / 81.0
+
+With the constraints' 5% derate the insertion-delay check reads 321.5 ps at
+SS to the latest sink. Worst arc of each interface and its margins, read as
+for the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - worst arc
+     - SS / TT / FF
+     - setup margin
+     - hold margin
+   * - ``in_valid``, ``in_hdr``, ``in_data`` on ``fe_clk``
+     - setup; hold
+     - 255.6 / 168.2 / 122.4; 64.3 / 49.6 / 41.4
+     - 280.9
+     - 27.6
+   * - ``in_ready`` on ``fe_clk``
+     - clock to output, late; early
+     - 297.4 / 209.7 / 158.8; 277.5 / 196.8 / 149.7
+     - 486.2
+     - 70.7
+   * - ``core_rst_n`` on ``core_clk``
+     - setup; hold
+     - -45.5 / -43.7 / -39.3; 118.9 / 94.9 / 80.4
+     - 217.7
+     - 59.8
+   * - ``out_ready`` on ``core_clk``
+     - setup; hold
+     - 20.9 / 14.7 / 11.5; 146.9 / 106.4 / 83.9
+     - 146.2
+     - 56.3
+   * - ``out_*`` on ``core_clk``
+     - clock to output, late; early
+     - 469.6 / 332.6 / 254.6; 392.4 / 281.9 / 218.2
+     - 193.2
+     - 67.9
+   * - ``scan_in``, ``scan_en`` on ``core_clk`` (shift)
+     - setup; hold
+     - 283.4 / 204.7 / 164.5; 150.6 / 114.6 / 90.0
+     - 6,438.8
+     - 50.2
+   * - ``scan_out[0:14]`` on ``core_clk`` (shift)
+     - clock to output, late; early
+     - 504.7 / 355.9 / 270.5; 334.0 / 243.3 / 190.7
+     - 6,713.1
+     - 40.4
+   * - ``scan_in[15]``, ``scan_en`` on ``fe_clk`` (shift)
+     - setup; hold
+     - 200.7 / 138.8 / 107.2; 16.0 / 11.2 / 15.0
+     - 6,645.7
+     - 54.0
+   * - ``scan_out[15]`` on ``fe_clk`` (shift)
+     - clock to output, late; early
+     - 342.2 / 241.7 / 184.2; 318.5 / 225.8 / 172.7
+     - 6,751.4
+     - 93.7
+
+The smallest margin, 27.6 ps, is the ingress hold at FF; sign-off times the
+same ports exactly from the layout and they meet their budgets there
+(run s11: output setup +169.1 ps at SS, output hold +49.7 ps at FF).

@@ -344,3 +344,72 @@ Size and margins
   worst data transition (run s07). The flight ECO only mends the ends that
   miss its own 5 ps hold margin or its 108 ps slew aim (9 slew ends on r08).
   That is why it adds 19 cells (flight ECO note, Margins).
+
+1 GHz grade
+-----------
+
+The 1 GHz grade is a third build of the frozen RTL, beside the base and the
+flight stepping: ``core_clk`` at 1.000 ns at SS, with every other limit of
+the base (``fe_clk`` at 1.25 ns, scan shift at 10 ns, the same port budgets,
+slew, insertion-delay, Vt, hold-buffer and IR limits, the same goals). It
+keeps the base's outline, macros, power grid and supply pins, and its
+floorplan places every signal pin on the layer and shape that the base's
+committed abstract gives, so that its LEF replaces the base's in the chip
+top. Only its constraints differ (``constraints/fast_*.sdc``, read through
+``flow/fast.tcl``); the scan ports' functional budget stays 30% of the core
+period, 300 ps.
+
+Timed against 1.000 ns, the base's layout r08 misses by 73.6 ps in every
+arithmetic class, because it was synthesized and repaired for 1.111 ns
+(run r09). Synthesis against 1.000 ns and the flow's own repairs close all
+of them with the base's settings unchanged: the grade's layout r09 keeps
+6.75% SLVT cells and 5.5% hold buffers, and sign-off run s11 reads setup
++30.7 ps and hold +8.0 ps.
+
+What limits the grade after closure, by class, on r09 at SS with the flow's
+extraction (``make path-classes GRADE=fast``; sign-off reads the worst path
+at +30.7 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst slack
+     - worst path
+   * - tone energy and ranks
+     - +25.3 ps
+     - a pair's energy (squares of the tone FFT outputs, summed) into the
+       rank sorter's metric register
+   * - mixer multiply
+     - +28.3 ps
+     - lane A rotation into ``mix_a_i``
+   * - FFT work registers
+     - +31.9 ps
+     - corner-turn sample into a tone FFT overflow flag
+   * - polyphase filter
+     - +40.9 ps
+     - tap position into an output register
+   * - other logic
+     - +42.5 ps
+     - the decoder's accept into a ready-queue clock-gate enable
+   * - ACS loop
+     - +93.3 ps
+     - path metric to path metric
+   * - input / output ports
+     - +125.9 / +135.9 ps
+     - ``out_ready`` into the egress skid gate; ``out_data[0]``
+   * - SRAM reads (decoder / corner turn)
+     - +555.1 / +578.1 ps
+     - survivor SRAM into ``survivor_word``; corner-turn SRAM into ``ct_b_i``
+
+The speed is set by the one-cycle arithmetic: the energy sums, the mixer's
+complex multiply, the FFT butterflies and the polyphase taps lie within
+16 ps of one another. A shorter period would first take more SLVT cells in
+those cones (the grade uses 6.75% of the 28% allowed) and then a register
+stage in each, which is an RTL change. Next comes the ACS loop, which by its
+own slack binds at about 0.91 ns and cannot take a register stage without
+changing the decoder's schedule; then the ports, whose fixed budgets leave
+them about 0.87 ns. The clock tree is not bound by the period, but its
+insertion delay, 321.5 ps of the 350 ps allowed on r09, leaves 28.5 ps, as
+little as the worst setup class. The worst hold end is again an SRAM data input
+(+8.0 ps at FF, run s11), timed with the SRAMs' typical-only views.

@@ -3,7 +3,8 @@ Runs
 
 Every run of the full-size design that decided something, in order. Layout
 runs are named after the netlist they started from; each later netlist
-followed an RTL change. Times are in ps at SS (setup) and at the worse of SS
+followed an RTL change, except r09, the 1 GHz grade's synthesis of the frozen
+RTL at its own period. Times are in ps at SS (setup) and at the worse of SS
 and FF (hold), after extraction where the stage is ``finish`` and with
 estimated parasitics before. Area is standard-cell area in um2, without the
 macros' 6,691 um2. ``-`` means the stage does not measure the column.
@@ -101,6 +102,16 @@ macros' 6,691 um2. ``-`` means the stage does not measure the column.
      - 49,100
      - 7,497
      - ``r08_plan_cases.rst``
+   * - r09
+     - whole sign-off; the 1 GHz grade's first layout, at 1.000 ns
+     - +25.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 49,538
+     - 7,565
+     - ``r09_fast_grade.rst``
 
 Function runs of the sign-off command:
 
@@ -153,6 +164,10 @@ Function runs of the sign-off command:
      - SIGNOFF PASS with the release bars: base 30 passed, flight 31
        passed, rebuilt and record compared; own checks pass
      - ``s10_release.rst``
+   * - s11
+     - whole sign-off of the 1 GHz grade on r09, recorded
+     - SIGNOFF PASS, 29 passed
+     - ``s11_signoff_fast.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.

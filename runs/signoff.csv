@@ -16,6 +16,23 @@ saimaa_demod,setup_slack_ns,0.044677
 saimaa_demod,synth_cells,36850
 saimaa_demod,timed_endpoints,40386
 saimaa_demod,wire_length_um,305865
+saimaa_demod_fast,bench_cycles,34536
+saimaa_demod_fast,bench_frame_latency_cycles,264
+saimaa_demod_fast,bench_hop_overhead_cycles,5
+saimaa_demod_fast,bench_symbol_cycles,4
+saimaa_demod_fast,cell_area_um2,7564.61
+saimaa_demod_fast,core_area_um2,25870.1
+saimaa_demod_fast,die_area_um2,27647.1
+saimaa_demod_fast,excepted_endpoints,184
+saimaa_demod_fast,exceptions,6
+saimaa_demod_fast,hold_slack_ns,0.007998
+saimaa_demod_fast,max_delays_ns,11
+saimaa_demod_fast,period_ns,1
+saimaa_demod_fast,power_mw,66.3784
+saimaa_demod_fast,setup_slack_ns,0.030665
+saimaa_demod_fast,synth_cells,37208
+saimaa_demod_fast,timed_endpoints,40386
+saimaa_demod_fast,wire_length_um,307204
 saimaa_demod_flight,bench_cycles,31920
 saimaa_demod_flight,bench_frame_latency_cycles,264
 saimaa_demod_flight,bench_hop_overhead_cycles,5
