@@ -116,8 +116,9 @@ Runs
 ----
 
 Each run is chosen by ``+test=NAME``. The sign-off command adds
-``+period_ns=1.111``, which sets the ``core_clk`` period. ``fe_clk`` runs at
-1.25 ns unless the run says otherwise.
+``+period_ns=1.111``, which sets the ``core_clk`` period, or
+``+period_ns=1.0`` for the 1 GHz grade (run s11), whose bench is the same.
+``fe_clk`` runs at 1.25 ns unless the run says otherwise.
 
 The sign-off command takes at most twelve entries of plusargs, so ``+test``
 also takes a comma-separated list. The runs of a list follow one another in
