@@ -168,6 +168,13 @@ Function runs of the sign-off command:
      - whole sign-off of the 1 GHz grade on r09, recorded
      - SIGNOFF PASS, 29 passed
      - ``s11_signoff_fast.rst``
+   * - s12
+     - release 1.1: ``make signoff RELEASE=1`` from a clean checkout of
+       commit 9c7cb88, both steppings and the grade rebuilt from RTL with
+       their views
+     - SIGNOFF PASS with the release bars: base 30 passed, flight 31, grade
+       30, rebuilt and record compared; own checks pass on all three
+     - ``s12_release.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
