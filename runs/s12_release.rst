@@ -1,5 +1,5 @@
 s12: release 1.1, both steppings and the 1 GHz grade from a clean checkout
-=========================================================================
+==========================================================================
 
 The release run of ``make signoff RELEASE=1 SIGNOFF_JOBS=12`` on commit
 9c7cb88, from a fresh clone with an empty build folder. It rebuilt the base
@@ -18,6 +18,11 @@ the locked copies, the rebuilt check compared the committed views under
 figures with ``runs/signoff.csv``: the base and flight rows of release 1.0
 and the grade's rows recorded by run s11. No figure moved, so nothing was
 recorded again.
+
+CI (``env HOME= .ci/run``) then passed from a clean clone of commit 1cce9b5,
+which records this run: 12 items in 11.5 minutes, of which the grade's
+global placement took 46 s, its equivalence proof 19 s and its early
+sign-off 120 s.
 
 The rebuilt layouts repeat their runs exactly: the base and flight DEF files
 equal r08's and its ECO's byte for byte, as the grade's equals r09's. Base:
