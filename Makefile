@@ -54,7 +54,7 @@ $(BUILD)/synth.sum: FORCE
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
 	$(call stamp,floorplan,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/place.sum: $(BUILD)/1_floorplan.odb FORCE
-	$(call stamp,place,$< flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,place,$< flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/cts.sum: $(BUILD)/2_place.odb FORCE
 	$(call stamp,cts,$< flow/cts.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/route.sum: $(BUILD)/3_cts.odb FORCE

@@ -55,6 +55,9 @@ SETTINGS = {
     "clock_layers": ("clock layers", layers_up_to(TOP_SIGNAL_LAYER)),
     "scan_core_chains": ("core_clk chains", equal_to(CHAINS - 1)),
     "scan_fe_chain": ("fe_clk chain", equal_to(FE_CHAIN)),
+    "spare_prefix": ("spare prefix", lambda value: bool(re.fullmatch(r"\w+", value))),
+    "spare_tile": ("spare tile", lambda value: 10.0 <= float(value) <= 40.0),
+    "spare_min_free": ("spare tile share", lambda value: 0.0 < float(value) <= 0.5),
 }
 
 
@@ -116,7 +119,7 @@ def check_outline(report, design):
                 f"within {ASPECT_TOLERANCE * 100:g} %")
 
 
-def check_utilization(report, design, library):
+def check_utilization(report, design, library, spare_prefix):
     cx0, cy0, cx1, cy1 = design.core_box(library)
     core = (cx1 - cx0) * (cy1 - cy0) / design.units ** 2
     netlist_cells = added_cells = taps = macros = 0.0
@@ -129,7 +132,7 @@ def check_utilization(report, design, library):
             taps += area
         elif design_files.is_physical(component.master):
             continue
-        elif component.source in ("TIMING", "DIST"):
+        elif component.source in ("TIMING", "DIST") or component.name.startswith(spare_prefix):
             added_cells += area
         else:
             netlist_cells += area
@@ -288,7 +291,7 @@ def check_layers(report, design, stage):
 
 
 # SCAN
-def check_scan(report, design, library, required):
+def check_scan(report, design, library, required, spare_prefix):
     netlist = design_files.netlist_from_def(design, library)
     chains = design_files.trace_chains(netlist, CHAINS)
     if not any(chain["flops"] for chain in chains):
@@ -318,7 +321,7 @@ def check_scan(report, design, library, required):
         if any(fnmatch.fnmatchcase(flops[-1], pattern) for pattern in NO_TAIL):
             problems.append(f"chain {index} ends on {flops[-1]}")
     registers = [name for name, master in netlist.masters.items() if re.match(r"^(SDF|DFF|DHL|DLL)", master)]
-    off_chain = [name for name in registers if name not in on_chain]
+    off_chain = [name for name in registers if name not in on_chain and not name.startswith(spare_prefix)]
     if off_chain:
         problems.append(f"{len(off_chain)} register{'s' if len(off_chain) > 1 else ''} on no chain, "
                         f"such as {off_chain[0]}")
@@ -326,6 +329,117 @@ def check_scan(report, design, library, required):
     report.item("scan chains", not problems, f"{len(on_chain)} flops on {CHAINS} chains"
                 + (": " + ", ".join(problems[:3]) if problems else ", clocks kept apart, no chain ends on "
                    + " ".join(NO_TAIL)))
+
+
+# SPARE CELLS
+SPARE_GROUP = 10                # spare gates a group holds besides its tie cell and flop
+SPARE_TIED_FLOP_PINS = ("CLK", "D", "SI", "SE")
+
+
+def spare_tiles(design, library, values, boxes):
+    """Tiles of the core with the free row area in each, outside macro halos and pin channels."""
+    cx0, cy0, cx1, cy1 = design.core_box(library)
+    tile = float(values["spare_tile"]) * design.units
+    columns = max(1, round((cx1 - cx0) / tile))
+    rows = max(1, round((cy1 - cy0) / tile))
+    width, height = (cx1 - cx0) / columns, (cy1 - cy0) / rows
+    halo = round(HALO * design.units)
+    depth = round(float(values["pin_channel"]) * design.units)
+    zones = []
+    for component, macro, (x0, y0, x1, y1) in boxes:
+        zones.append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+        edge = MIRROR[component.orient].get(pin_edge(macro), pin_edge(macro))
+        zones.append({"west": (x0 - depth, y0, x0, y1), "east": (x1, y0, x1 + depth, y1),
+                      "south": (x0, y0 - depth, x1, y0), "north": (x0, y1, x1, y1 + depth)}[edge])
+    site_rows = []
+    for x, y, count_x, count_y, step_x, step_y, site in design.rows:
+        site_width, site_height = (round(value * design.units) for value in library.sites[site])
+        for index in range(count_y):
+            row_y = y + index * step_y
+            site_rows.append((x, row_y, x + step_x * (count_x - 1) + site_width, row_y + site_height))
+    tiles = {}
+    for column in range(columns):
+        for row in range(rows):
+            box = (cx0 + column * width, cy0 + row * height, cx0 + (column + 1) * width, cy0 + (row + 1) * height)
+            free = 0.0
+            for rx0, ry0, rx1, ry1 in site_rows:
+                if ry0 < box[1] - 1 or ry1 > box[3] + 1:
+                    continue
+                spans = [(max(rx0, box[0]), min(rx1, box[2]))]
+                for zone in zones:
+                    if zone[1] >= ry1 or zone[3] <= ry0:
+                        continue
+                    spans = [piece for start, end in spans
+                             for piece in ((start, min(end, zone[0])), (max(start, zone[2]), end))
+                             if piece[1] > piece[0]]
+                free += sum(end - start for start, end in spans) * (ry1 - ry0)
+            tiles[(column, row)] = (box, free / ((box[2] - box[0]) * (box[3] - box[1])), zones)
+    return tiles
+
+
+def check_spares(report, design, library, values, boxes, required):
+    prefix = values["spare_prefix"]
+    spares = {name: component for name, component in design.components.items() if name.startswith(prefix)}
+    if not spares:
+        if required:
+            report.item("spare cells", False, f"no cell named {prefix}*")
+        else:
+            print(f"     {'spare cells':16} not placed yet at this stage")
+        return
+    netlist = design_files.netlist_from_def(design, library)
+    tiles = spare_tiles(design, library, values, boxes)
+    minimum = float(values["spare_min_free"])
+
+    # Groups: one in every tile that holds rows, none in a halo or pin channel.
+    problems = []
+    members = {key: [] for key in tiles}
+    for name, component in spares.items():
+        box = design_files.placed_box(component, library.macro(component.master), design.units)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        for key, (tile, _, zones) in tiles.items():
+            if tile[0] <= centre[0] < tile[2] and tile[1] <= centre[1] < tile[3]:
+                members[key].append(name)
+                if any(overlaps(box, zone) for zone in zones):
+                    problems.append(f"{name} in a halo or pin channel")
+                break
+        if component.status == "UNPLACED":
+            problems.append(f"{name} is not placed")
+    holding = [key for key, (_, share, _) in tiles.items() if share >= minimum]
+    for key in holding:
+        tie = [name for name in members[key] if design.components[name].master.startswith("TIE")]
+        gates = [name for name in members[key] if not design.components[name].master.startswith(("TIE", "SDF"))]
+        if not tie or len(gates) < SPARE_GROUP:
+            problems.append(f"tile {key[0]},{key[1]} ({100 * tiles[key][1]:.0f} % free rows) holds "
+                            f"{len(gates)} spare gates and {len(tie)} tie cells")
+
+    # Vt, tie-offs and open outputs
+    for name, component in spares.items():
+        if design_files.vt_of(component.master) == "SLVT":
+            problems.append(f"{name} is SLVT ({component.master})")
+        pins = library.macro(component.master).pins
+        for pin_name, pin in pins.items():
+            if pin.use in ("POWER", "GROUND"):
+                continue
+            net = netlist.pins.get((name, pin_name))
+            if pin.direction == "OUTPUT":
+                loads = netlist.loads.get(net, []) + [(port, "") for port in netlist.ports_on_net.get(net, [])]
+                if net is not None and not component.master.startswith("TIE") and loads:
+                    problems.append(f"{name}/{pin_name} drives {len(loads)} loads")
+                continue
+            drivers = netlist.drivers.get(net, []) if net is not None else []
+            tied = len(drivers) == 1 and drivers[0][0].startswith(prefix) \
+                and design.components[drivers[0][0]].master.startswith("TIE")
+            if not tied:
+                what = "flop pin" if component.master.startswith("SDF") and pin_name in SPARE_TIED_FLOP_PINS \
+                    else "input"
+                problems.append(f"{name}/{pin_name} ({what}) is not on a spare tie cell")
+
+    flops = sum(1 for component in spares.values() if component.master.startswith("SDF"))
+    text = (f"{len(spares)} spares ({flops} flops) in {sum(1 for key in tiles if members[key])} tiles; "
+            f"{len(holding)} of {len(tiles)} tiles hold {100 * minimum:g} % rows or more")
+    if problems:
+        text += ": " + ", ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
+    report.item("spare cells", not problems, text)
 
 
 def main():
@@ -344,19 +458,26 @@ def main():
     print(f"{design.name}: {stage} stage, {len(design.components)} components")
     report = Report()
 
+    values = {}
     if not args.settings and not args.set:
         report.item("settings", False, "neither --settings nor --set given")
     else:
-        check_settings(report, read_settings(args.settings, args.set), args.settings or "--set")
+        values = read_settings(args.settings, args.set)
+        check_settings(report, values, args.settings or "--set")
+    spare_prefix = values.get("spare_prefix", "spare_")
     check_outline(report, design)
-    utilization = check_utilization(report, design, library)
+    utilization = check_utilization(report, design, library, spare_prefix)
     boxes = check_macros(report, design, library)
     if boxes:
         check_halos(report, design, library, boxes)
         check_pin_channels(report, design, library, boxes)
+        if all(key in values for key in ("spare_prefix", "spare_tile", "spare_min_free", "pin_channel")):
+            check_spares(report, design, library, values, boxes, required=not args.no_scan)
+        else:
+            report.item("spare cells", False, "spare settings missing")
     check_pin_sides(report, design)
     check_layers(report, design, stage)
-    check_scan(report, design, library, required=not args.no_scan)
+    check_scan(report, design, library, required=not args.no_scan, spare_prefix=spare_prefix)
 
     figure = f"{utilization:.1f}"
     if report.failed:

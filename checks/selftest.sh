@@ -83,7 +83,8 @@ expect "hold_buffers four hold cells" FAIL "hold cells over 10 % of cell area" \
 
 # FLOORPLAN
 settings="--set target_utilization=0.50 --set aspect_ratio=1.25 --set macro_halo=2.0 --set pin_channel=10.0
- --set signal_layers=M2-M7 --set clock_layers=M4-M7 --set scan_core_chains=15 --set scan_fe_chain=15"
+ --set signal_layers=M2-M7 --set clock_layers=M4-M7 --set scan_core_chains=15 --set scan_fe_chain=15
+ --set spare_prefix=spare_ --set spare_tile=40 --set spare_min_free=0.5"
 expect "floorplan good" PASS "floorplan" checks/floorplan.py --def $floorplan $cells $macros $settings
 expect "floorplan halo setting" FAIL "macro halo: macro_halo = 1.0" \
     checks/floorplan.py --def $floorplan $cells $macros $settings --set macro_halo=1.0
@@ -116,6 +117,27 @@ expect "floorplan chain ends on meta_q" FAIL "chain 15 ends on u_ingress_fifo.u_
 edit $floorplan 's/^- scan_in\[5\] ( PIN scan_in\[5\] ) ( .* SI ) ;$/- scan_in[5] ( PIN scan_in[5] ) ;/' "$work/cut.def"
 expect "floorplan cut chain" FAIL "chain 5 ends at net scan_in[5]" \
     checks/floorplan.py --def "$work/cut.def" $cells $macros $settings
+
+# SPARE CELLS
+# The test floorplan has one group, in tile 1,0 of 40 um tiles. Its two rows fill under 1 % of a tile, so
+# a share of 0.5 % calls for a group in five tiles that have none.
+expect "floorplan tiles without a group" FAIL "tile 2,0 (1 % free rows) holds 0 spare gates" \
+    checks/floorplan.py --def $floorplan $cells $macros $settings --set spare_min_free=0.005
+edit $floorplan 's/^\(- spare_0_0_xor2 \)XOR2x1_ASAP7_75t_L/\1XOR2x1_ASAP7_75t_SL/' "$work/spare_slvt.def"
+expect "floorplan SLVT spare" FAIL "spare_0_0_xor2 is SLVT" \
+    checks/floorplan.py --def "$work/spare_slvt.def" $cells --lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef $macros $settings
+edit $floorplan 's/^\(- spare_0_0_buf .*\) ( [0-9]* [0-9]* ) N ;$/\1 ( 46008 58320 ) N ;/' "$work/spare_halo.def"
+expect "floorplan spare in a halo" FAIL "spare_0_0_buf in a halo or pin channel" \
+    checks/floorplan.py --def "$work/spare_halo.def" $cells $macros $settings
+edit $floorplan 's/ ( spare_0_0_nand2 B )//' "$work/spare_open.def"
+expect "floorplan untied spare input" FAIL "spare_0_0_nand2/B (input) is not on a spare tie cell" \
+    checks/floorplan.py --def "$work/spare_open.def" $cells $macros $settings
+edit $floorplan 's/^\(- c0_h ( hold1 Y )\)/\1 ( spare_0_0_inv0 Y )/' "$work/spare_loaded.def"
+expect "floorplan loaded spare output" FAIL "spare_0_0_inv0/Y drives 1 loads" \
+    checks/floorplan.py --def "$work/spare_loaded.def" $cells $macros $settings
+edit $floorplan 's/ ( spare_0_0_flop SE )//; s/^\(- scan_en ( PIN scan_en )\)/\1 ( spare_0_0_flop SE )/' "$work/spare_flop.def"
+expect "floorplan spare flop on scan_en" FAIL "spare_0_0_flop/SE (flop pin) is not on a spare tie cell" \
+    checks/floorplan.py --def "$work/spare_flop.def" $cells $macros $settings
 
 # SCAN SHIFT
 # The clock gate of chain 1 gets its test enable tied low, so its flops never shift.

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 open_stage 1_floorplan ss
 
@@ -9,6 +10,9 @@ global_placement -timing_driven -density $place_density
 
 # SCAN STITCH
 stitch_scan_chains
+
+# SPARE CELLS
+place_spare_cells
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs

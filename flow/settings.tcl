@@ -72,6 +72,21 @@ set slew_margin 25
 set cap_margin 10
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *DFF*_R *DFF*_SL}
 
+# SPARE CELLS
+# A group in every tile of the core that holds rows; tile, mix and cell choice are derived in the plan.
+set spare_prefix spare_
+set spare_tile 20.0             ;# um, nominal side of a tile
+set spare_min_free 0.20         ;# share of a tile in free rows that calls for a group
+set spare_mix {
+    nand2 NAND2x1_ASAP7_75t_L  nand3 NAND3x1_ASAP7_75t_L
+    nor2 NOR2x1_ASAP7_75t_L    nor3 NOR3x1_ASAP7_75t_L
+    inv0 INVx2_ASAP7_75t_L     inv1 INVx2_ASAP7_75t_L
+    aoi21 AOI21x1_ASAP7_75t_L  oai21 OAI21x1_ASAP7_75t_L
+    xor2 XOR2x1_ASAP7_75t_L    buf BUFx4_ASAP7_75t_L
+}
+set spare_flop SDFHx1_ASAP7_75t_L    ;# every second group
+set spare_tie TIELOx1_ASAP7_75t_L
+
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 135000 108000 ) ;
 ROW ROW_0 asap7sc7p5t 2700 2700 N DO 2400 BY 1 STEP 54 0 ;
 ROW ROW_379 asap7sc7p5t 2700 105030 N DO 2400 BY 1 STEP 54 0 ;
-COMPONENTS 43 ;
+COMPONENTS 55 ;
 - u_deinterleaver.u_bank0.u_macro fakeram_256x64 + FIXED ( 36000 60000 ) FN ;
 - u_deinterleaver.u_bank1.u_macro fakeram_256x64 + FIXED ( 62720 60000 ) N ;
 - u_deinterleaver.u_bank2.u_macro fakeram_256x64 + FIXED ( 85440 60000 ) FN ;
@@ -50,6 +50,18 @@ COMPONENTS 43 ;
 - TAP_1 TAPCELL_ASAP7_75t_L + SOURCE DIST + PLACED ( 69984 51840 ) N ;
 - TAP_2 TAPCELL_ASAP7_75t_L + SOURCE DIST + PLACED ( 100008 51840 ) N ;
 - TAP_3 TAPCELL_ASAP7_75t_L + SOURCE DIST + PLACED ( 5994 30780 ) N ;
+- spare_0_0_flop SDFHx1_ASAP7_75t_L + PLACED ( 60012 2700 ) N ;
+- spare_0_0_nand2 NAND2x1_ASAP7_75t_L + PLACED ( 61416 2700 ) N ;
+- spare_0_0_nand3 NAND3x1_ASAP7_75t_L + PLACED ( 61794 2700 ) N ;
+- spare_0_0_nor2 NOR2x1_ASAP7_75t_L + PLACED ( 62442 2700 ) N ;
+- spare_0_0_nor3 NOR3x1_ASAP7_75t_L + PLACED ( 62820 2700 ) N ;
+- spare_0_0_inv0 INVx2_ASAP7_75t_L + PLACED ( 63468 2700 ) N ;
+- spare_0_0_inv1 INVx2_ASAP7_75t_L + PLACED ( 63738 2700 ) N ;
+- spare_0_0_aoi21 AOI21x1_ASAP7_75t_L + PLACED ( 64008 2700 ) N ;
+- spare_0_0_oai21 OAI21x1_ASAP7_75t_L + PLACED ( 64494 2700 ) N ;
+- spare_0_0_xor2 XOR2x1_ASAP7_75t_L + PLACED ( 64980 2700 ) N ;
+- spare_0_0_buf BUFx4_ASAP7_75t_L + PLACED ( 65682 2700 ) N ;
+- spare_0_0_tie TIELOx1_ASAP7_75t_L + PLACED ( 66114 2700 ) N ;
 END COMPONENTS
 PINS 42 ;
 - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
@@ -141,7 +153,7 @@ SPECIALNETS 2 ;
 - VDD ( * VDD ) + USE POWER + ROUTED M9 1600 + SHAPE STRIPE ( 0 30000 ) ( 135000 * ) ;
 - VSS ( * VSS ) + USE GROUND + ROUTED M9 1600 + SHAPE STRIPE ( 0 40000 ) ( 135000 * ) ;
 END SPECIALNETS
-NETS 44 ;
+NETS 45 ;
 - core_clk ( PIN core_clk ) ( clkbuf_core A ) ;
 - clk_core_leaf ( clkbuf_core Y ) ( u_hop_control.u_cfg_gate.u_icg CLK ) ( u_egress.out_data_q\[0\] CLK ) ( u_egress.out_data_q\[1\] CLK ) ( u_viterbi.u_acs_array.metric_q\[2\] CLK ) ( u_viterbi.u_acs_array.metric_q\[3\] CLK ) ( u_viterbi.u_acs_array.metric_q\[4\] CLK ) ( u_viterbi.u_acs_array.metric_q\[5\] CLK ) ( u_viterbi.u_acs_array.metric_q\[6\] CLK ) ( u_viterbi.u_acs_array.metric_q\[7\] CLK ) ( u_viterbi.u_acs_array.metric_q\[8\] CLK ) ( u_viterbi.u_acs_array.metric_q\[9\] CLK ) ( u_viterbi.u_acs_array.metric_q\[10\] CLK ) ( u_viterbi.u_acs_array.metric_q\[11\] CLK ) ( u_viterbi.u_acs_array.metric_q\[12\] CLK ) ( u_viterbi.u_acs_array.metric_q\[13\] CLK ) ( u_viterbi.u_acs_array.metric_q\[14\] CLK ) ;
 - cfg_enable ( tie_enable L ) ( u_hop_control.u_cfg_gate.u_icg ENA ) ;
@@ -186,5 +198,6 @@ NETS 44 ;
 - scan_in[15] ( PIN scan_in[15] ) ( u_ingress_fifo.u_rptr_sync.meta_q\[0\] SI ) ;
 - c15_q0 ( u_ingress_fifo.u_rptr_sync.meta_q\[0\] QN ) ( u_ingress_fifo.u_rptr_sync.sync_q\[0\] SI ) ;
 - scan_out[15] ( u_ingress_fifo.u_rptr_sync.sync_q\[0\] QN ) ( PIN scan_out[15] ) ;
+- spare_0_0_tie ( spare_0_0_tie L ) ( spare_0_0_flop CLK ) ( spare_0_0_flop D ) ( spare_0_0_flop SE ) ( spare_0_0_flop SI ) ( spare_0_0_nand2 A ) ( spare_0_0_nand2 B ) ( spare_0_0_nand3 A ) ( spare_0_0_nand3 B ) ( spare_0_0_nand3 C ) ( spare_0_0_nor2 A ) ( spare_0_0_nor2 B ) ( spare_0_0_nor3 A ) ( spare_0_0_nor3 B ) ( spare_0_0_nor3 C ) ( spare_0_0_inv0 A ) ( spare_0_0_inv1 A ) ( spare_0_0_aoi21 A1 ) ( spare_0_0_aoi21 A2 ) ( spare_0_0_aoi21 B ) ( spare_0_0_oai21 A1 ) ( spare_0_0_oai21 A2 ) ( spare_0_0_oai21 B ) ( spare_0_0_xor2 A ) ( spare_0_0_xor2 B ) ( spare_0_0_buf A ) ;
 END NETS
 END DESIGN
