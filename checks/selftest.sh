@@ -199,5 +199,49 @@ edit designs/saimaa_demod_fast.json 's/"target_ns": 1.0$/"target_ns": 1.111/' "$
 expect "grade design target" FAIL "core_clk target_ns 1.111 is not the limits' 1 ns" \
     checks/grade_design.py $grade --grade "$work/grade_target.json"
 
+# DRC COVERAGE
+# A die of 4 x 3 windows holds 100 um of signal wire. The first draw checks windows with 42 um of it and
+# the second adds 27 um. The window files are in the GDS2 text form, which reads as GDS does.
+coverage=tests/checks/drc_coverage
+draws="$coverage/draw_a $coverage/draw_b"
+draw_copy() {
+    rm -rf "$work/$1"
+    mkdir -p "$work/$1"
+    cp -R "$coverage/$2/." "$work/$1/"
+}
+expect "drc_coverage good" PASS "69.00%" \
+    checks/drc_coverage.py --def $coverage/tiny.def $draws --target 0.65
+printf 'column_b\nedge_e\n' >"$work/coverage_nets_good.txt"
+expect "drc_coverage nets in checked windows" PASS "69.00%" \
+    checks/drc_coverage.py --def $coverage/tiny.def $draws --nets "$work/coverage_nets_good.txt"
+expect "drc_coverage under target" FAIL "under the target 90.00%" \
+    checks/drc_coverage.py --def $coverage/tiny.def $draws --target 0.90
+# via_f is a via alone in window (3,2), which neither draw checked.
+printf 'column_b\nvia_f\n' >"$work/coverage_nets.txt"
+expect "drc_coverage net in unchecked window" FAIL "window (3,2) unchecked, holds via_f" \
+    checks/drc_coverage.py --def $coverage/tiny.def $draws --nets "$work/coverage_nets.txt"
+# Window 1 of the second draw cut short after its header.
+draw_copy coverage_cut draw_b
+edit $coverage/draw_b/drc/window1.gds '/^BGNSTR/,$d' "$work/coverage_cut/drc/window1.gds"
+expect "drc_coverage unreadable window" FAIL "window1.gds cannot be read" \
+    checks/drc_coverage.py --def $coverage/tiny.def $coverage/draw_a "$work/coverage_cut"
+# The deck stopped on window 2 of the second draw.
+draw_copy coverage_stopped draw_b
+edit $coverage/draw_b/drc/window2.log 's/DECK FINISHED/stopped/' "$work/coverage_stopped/drc/window2.log"
+expect "drc_coverage deck stopped" FAIL "the deck stopped on window2.gds" \
+    checks/drc_coverage.py --def $coverage/tiny.def $coverage/draw_a "$work/coverage_stopped"
+# Window 0 of the first draw moved 5 um east, across the edge of two windows.
+draw_copy coverage_moved draw_a
+edit $coverage/draw_a/drc/window0.gds \
+    's/^\(XY \)\{0,1\}80400:/\1100400:/; s/^\(XY \)\{0,1\}81200:/\1101200:/
+     s/^\(XY \)\{0,1\}118800:/\1138800:/; s/^\(XY \)\{0,1\}119600:/\1139600:/' \
+    "$work/coverage_moved/drc/window0.gds"
+expect "drc_coverage window off the grid" FAIL "window0.gds: its 5 shapes fit no window" \
+    checks/drc_coverage.py --def $coverage/tiny.def "$work/coverage_moved" $coverage/draw_b
+# The DEF given is not the one that the draws checked: feed_a ends 1 um further east.
+edit $coverage/tiny.def 's/( 2000 5000 ) ( 18000 \* )/( 2000 5000 ) ( 19000 * )/' "$work/coverage_other.def"
+expect "drc_coverage other layout" FAIL "$work/coverage_other.def is not the tests/checks/drc_coverage/tiny.def that the draw checked" \
+    checks/drc_coverage.py --def "$work/coverage_other.def" $draws
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,1 @@
+set ::so::def "tests/checks/drc_coverage/tiny.def"
