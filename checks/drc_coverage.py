@@ -292,7 +292,8 @@ def draw_files(given, def_file, design, def_sum, grid):
     elif folder.name == "drc" and (folder.parent / "report.json").is_file():
         root, drc = folder.parent, folder
     else:
-        raise CheckError(f"{given} is neither a sign-off output folder with drc/ and report.json nor its drc/")
+        raise CheckError(f"{given} is neither a sign-off output folder with drc/ and report.json "
+                         f"nor its drc/")
     draw = Draw(given)
     try:
         report = json.loads(design_files.read_text(root / "report.json"))
@@ -307,7 +308,9 @@ def draw_files(given, def_file, design, def_sum, grid):
 
     # A revision's report also lists the DEF that it starts from, so the layout export names the one checked.
     export = root / "layout" / "export.tcl"
-    named = re.search(r'^set ::so::def "([^"]*)"', design_files.read_text(export), re.M) if export.is_file() else None
+    named = None
+    if export.is_file():
+        named = re.search(r'^set ::so::def "([^"]*)"', design_files.read_text(export), re.M)
     if named and named.group(1):
         keys = [key for key in inputs if named.group(1) == key or named.group(1).endswith("/" + key)]
         if not keys:
@@ -315,8 +318,8 @@ def draw_files(given, def_file, design, def_sum, grid):
     elif len(inputs) == 1:
         keys = list(inputs)
     else:
-        raise CheckError(f"{given}: {export} is missing, so it is unknown which of {', '.join(inputs) or 'no DEF'} "
-                         f"the draw checked")
+        raise CheckError(f"{given}: {export} is missing, so it is unknown which of "
+                         f"{', '.join(inputs) or 'no DEF'} the draw checked")
     if inputs[keys[0]] != def_sum:
         raise CheckError(f"{given}: {def_file} is not the {keys[0]} that the draw checked "
                          f"(sha256 {def_sum[:12]}, the draw's {inputs[keys[0]][:12]})")
@@ -398,7 +401,8 @@ def read_net_list(path, routing):
     known = {name: number for number, name in enumerate(routing.nets)}
     absent = [name for name in names if name not in known]
     if absent:
-        raise CheckError(f"{path}: {absent[0]} and {len(absent) - 1} more listed nets are not in the DEF's NETS")
+        raise CheckError(f"{path}: {absent[0]} and {len(absent) - 1} more listed nets are not in "
+                         f"the DEF's NETS")
     return {name: known[name] for name in names}
 
 
@@ -436,7 +440,8 @@ def main():
         files.append(paths)
     every = [path for paths in files for path in paths]
     with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, min(args.jobs, 4))) as pool:
-        placing = pool.map(locate, every, [design] * len(every), [grid.xs] * len(every), [grid.ys] * len(every))
+        count = len(every)
+        placing = pool.map(locate, every, [design] * count, [grid.xs] * count, [grid.ys] * count)
         routing = read_routing(text, args.def_file)
         del text
         try:
@@ -451,7 +456,8 @@ def main():
             if isinstance(place, str):
                 raise CheckError(f"{draw.folder}: {place}")
             if place in draw.windows.values():
-                raise CheckError(f"{draw.folder}: {path.name} and another file are both window {label(place)}")
+                raise CheckError(f"{draw.folder}: {path.name} and another file are both "
+                                 f"window {label(place)}")
             draw.windows[path.name] = place
 
     # Signal wire
@@ -488,7 +494,8 @@ def main():
     unchecked = [(column, row) for column in range(grid.columns) for row in range(grid.rows)
                  if (column, row) not in first_draw]
     unchecked_wire = total - covered
-    print(f"unchecked: {len(unchecked)} windows, {unchecked_wire:.3f} um ({share(unchecked_wire, total):.2f}%)")
+    print(f"unchecked: {len(unchecked)} windows, {unchecked_wire:.3f} um "
+          f"({share(unchecked_wire, total):.2f}%)")
     for number, draw in enumerate(draws, 1):
         print(f"\ndraw {number}, windows checked (column,row from the south-west):")
         print("\n".join(window_lines(draw.windows.values())))
@@ -525,8 +532,10 @@ def main():
             "columns": grid.columns,
             "rows": grid.rows,
             "signal_wire_um": round(total, 3),
-            "windows": [{"column": column, "row": row, "box_um": [round(value, 4) for value in grid.box(column, row)],
-                         "wire_um": round(float(wire[column, row]), 3), "first_draw": first_draw.get((column, row))}
+            "windows": [{"column": column, "row": row,
+                         "box_um": [round(value, 4) for value in grid.box(column, row)],
+                         "wire_um": round(float(wire[column, row]), 3),
+                         "first_draw": first_draw.get((column, row))}
                         for row in range(grid.rows) for column in range(grid.columns)],
             "draws": [{"folder": draw.folder, "status": draw.status,
                        "windows": {name: list(window) for name, window in draw.windows.items()},
@@ -535,7 +544,8 @@ def main():
                        "cumulative_share": round(share(draw.covered, total) / 100, 6)} for draw in draws],
             "unchecked": {"windows": len(unchecked), "wire_um": round(float(unchecked_wire), 3)},
             "target": args.target,
-            "nets": {"listed": len(nets), "unchecked": {label(window): names for window, names in missing.items()}},
+            "nets": {"listed": len(nets),
+                     "unchecked": {label(window): names for window, names in missing.items()}},
         }
         Path(args.json).write_text(json.dumps(result, indent=1) + "\n")
 
