@@ -345,6 +345,46 @@ Size and margins
   miss its own 5 ps hold margin or its 108 ps slew aim (9 slew ends on r08).
   That is why it adds 19 cells (flight ECO note, Margins).
 
+Spare cells
+-----------
+
+From release 1.2 every build carries spare cells in its base layers, so that
+a late change of function can be made in metal alone. They are placed by
+``flow/spares.tcl`` right after global placement and the scan stitch, at the
+free sites nearest the centre of each tile, and fixed there.
+
+- Count. About 1% of the placed cells, that is about 490 of 49,300.
+- Group. A small change, such as a decode of a few fields with one or two
+  gates of control, maps onto 2- and 3-input NAND and NOR, inverters, AOI21,
+  OAI21, an XOR and a buffer. A group therefore holds those ten gates (two
+  inverters), one tie-low cell whose net ties every input of the group, and
+  in every second group a scan flop, 11.5 cells on average. About 490 cells
+  make about 43 groups.
+- Tile. The rows outside macros, halos and pin channels cover about
+  15,100 um2 of the core (measured on the floorplan with the check's own
+  tile query). 43 groups over that area give 350 um2 a group, or a tile of
+  about 19 um, which we round to 20 um. The core is split into 9 x 7 tiles of
+  19.97 x 20.56 um, and a tile whose free rows cover at least 20% of it gets a
+  group. That is 44 tiles and 506 spares (22 flops), 1.0% of 49,333 placed
+  cells on the base.
+- Reach. With a group every 20 um, any gate of the logic lies within about
+  14 um of one. A change of about 30 gates draws on the nearest dozen groups,
+  and its longest new wire stays near 50 um on M2 to M4, some 20 ps at SS,
+  which fits a path with a few hundred picoseconds of slack.
+- Cells. LVT for speed, never SLVT, and x1 drive except the BUFx4 and the
+  INVx2. The combinational spares and the tie cell are dont_touch, so that
+  repair neither removes nor sizes them; the flops are not, because a
+  dont_touch flop stops the tree builder. A spare flop's clock, data, scan
+  input and scan enable are tied, so it loads no clock net and lies on no
+  chain, and every output is left open.
+- Checks. ``checks/floorplan.py`` holds the placed and routed layouts to these
+  rules: a group in every tile with 20% free rows, none in a halo or pin
+  channel, no SLVT spare, every spare input on a spare tie cell and every
+  output unloaded. Its scan check passes over flops named ``spare_``.
+
+A change that uses a spare flop connects it to the nearest leaf of its clock
+domain and into the nearest chain, both in metal.
+
 1 GHz grade
 -----------
 
