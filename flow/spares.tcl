@@ -126,7 +126,7 @@ proc place_spare_cells {} {
 
             set centre_x [expr {($tx0 + $tx1) / 2}]
             set centre_y [expr {($ty0 + $ty1) / 2}]
-            set tie_net [odb::dbNet_create $block "${group}_tie"]
+            set tie_net [odb::dbNet_create $block "${group}_low"]
             foreach member $members {
                 lassign $member role master
                 set width [expr {[$master getWidth] / double($dbu)}]
