@@ -25,6 +25,7 @@ keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9", "Pad"]
 reason = "a metal-only revision: the header check is mapped onto spare cells and wired on M1 to M4 and V1 to V3"
 
+# The entries below are those of signoff/saimaa_demod.toml and must be kept in step with it.
 [[macro]]
 name = "fakeram_256x64"
 
@@ -109,10 +110,6 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
-
-# HAND-OFF VIEWS
-# The committed LEF abstract, Liberty models and mode SDCs (make update-views) against the ones that
-# make views has just built from this layout.
 
 # REVISION TARGETS
 [[goal]]
