@@ -113,8 +113,22 @@ foreach inst [$block getInsts] {
 }
 
 # MAPPING
-# Gates are taken in order of their inputs, each onto the free spare of its master nearest the mean of
-# what it connects to: its inputs' places and, for the last gate, the loads of the flag.
+# Each gate goes onto a spare of its own master or onto one that gives the same function with its
+# other inputs left on the tie cell at 0: a NAND2 onto an AOI21 (B low) or an OAI21 (A2 low), a NOR2
+# onto a NOR3, an inverter onto a NOR2 or NOR3. Substitutes cost a few microns more than the master
+# itself, so that they are used where the master is far. Pin maps run from the gate's pins to the
+# spare's.
+set substitutes {
+    NAND2x1_ASAP7_75t_L {NAND2x1_ASAP7_75t_L {A A B B} AOI21x1_ASAP7_75t_L {A A1 B A2} OAI21x1_ASAP7_75t_L {A A1 B B}}
+    NOR2x1_ASAP7_75t_L {NOR2x1_ASAP7_75t_L {A A B B} NOR3x1_ASAP7_75t_L {A A B B}}
+    INVx2_ASAP7_75t_L {INVx2_ASAP7_75t_L {A A} NOR2x1_ASAP7_75t_L {A A} NOR3x1_ASAP7_75t_L {A A}}
+}
+set substitute_cost [expr {4.0 * $dbu}]
+# A register's x1 output takes a long branch worst, so its place weighs three times a gate's.
+set register_weight 3
+
+# Gates are taken in order of their inputs, each onto the free spare nearest the mean of what it
+# connects to: its inputs' places and, for the last gate, the loads of the flag.
 set mapped {}
 set remaining $gates
 while {[llength $remaining] > 0} {
@@ -133,7 +147,8 @@ while {[llength $remaining] > 0} {
                 set ready 0
                 break
             }
-            lappend points [dict get $places $net]
+            set weight [expr {[dict exists $port_nets $net] ? $register_weight : 1}]
+            for {set copy 0} {$copy < $weight} {incr copy} { lappend points [dict get $places $net] }
         }
         if {!$ready} {
             lappend waiting $gate
@@ -141,41 +156,200 @@ while {[llength $remaining] > 0} {
         }
         set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-        if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
-            error "no free spare $master for gate $name"
+        if {[dict exists $substitutes $master]} {
+            set options [dict get $substitutes $master]
+        } else {
+            set own {}
+            foreach pin [dict keys $connections] { if {$pin ne "Y"} { lappend own $pin $pin } }
+            set options [list $master $own]
         }
-        set best -1
-        set best_distance 0
-        set index 0
-        foreach candidate [dict get $free $master] {
-            set distance [expr {hypot([lindex $candidate 1] - $x, [lindex $candidate 2] - $y)}]
-            if {$best < 0 || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
+        set best {}
+        foreach {spare_master pin_map} $options {
+            if {![dict exists $free $spare_master]} continue
+            set cost [expr {$spare_master eq $master ? 0.0 : $substitute_cost}]
+            set index 0
+            foreach candidate [dict get $free $spare_master] {
+                set distance [expr {hypot([lindex $candidate 1] - $x, [lindex $candidate 2] - $y)}]
+                if {$best eq "" || $distance + $cost < [lindex $best 0]} {
+                    set best [list [expr {$distance + $cost}] $spare_master $index $pin_map $distance]
+                }
+                incr index
             }
-            incr index
         }
-        set spare [lindex [dict get $free $master] $best]
-        dict set free $master [lreplace [dict get $free $master] $best $best]
+        if {$best eq ""} { error "no free spare for gate $name ($master)" }
+        lassign $best score spare_master index pin_map distance
+        set spare [lindex [dict get $free $spare_master] $index]
+        dict set free $spare_master [lreplace [dict get $free $spare_master] $index $index]
         lassign $spare inst spare_x spare_y
-        lappend mapped [list $name $inst $connections]
+        dict set pin_map Y Y
+        lappend mapped [list $name $inst $connections $pin_map]
         dict set places [dict get $connections Y] [list $spare_x $spare_y]
-        puts [format "gate %-6s %-22s on %-22s %6.1f um from its target" $name $master [$inst getName] \
-            [expr {$best_distance / $dbu}]]
+        puts [format "gate %-6s %-20s on %-20s %-20s %6.1f um from its target" $name $master [$inst getName] \
+            $spare_master [expr {$distance / $dbu}]]
         set progress 1
     }
     if {!$progress} { error "the cone has gates whose inputs nothing drives" }
     set remaining $waiting
 }
 
+# IMPROVEMENT
+# The greedy pass places each gate before its loads are known. Each gate then moves to a free spare
+# that can take it wherever that shortens the nets it is on, measured as half perimeters with the
+# registers' and the flag loads' places fixed, until no move helps.
+proc net_length {net_name} {
+    set points {}
+    if {[dict exists $::places $net_name] && ([dict exists $::port_nets $net_name] || $net_name eq "word_is_header_n")} {
+        lappend points [dict get $::places $net_name]
+    }
+    foreach gate_name [dict get $::net_gates $net_name] { lappend points [dict get $::gate_places $gate_name] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+set net_gates {}
+set gate_places {}
+set gate_index {}
+set index 0
+foreach gate $mapped {
+    lassign $gate name inst connections pin_map
+    dict for {pin net_name} $connections { dict lappend net_gates $net_name $name }
+    dict set gate_places $name [centre $inst]
+    dict set gate_index $name $index
+    incr index
+}
+foreach gate $gates {
+    lassign $gate name master connections
+    dict set gate_masters $name $master
+}
+set moves 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach gate $mapped {
+        lassign $gate name inst connections pin_map
+        set master [dict get $gate_masters $name]
+        set nets [lsort -unique [dict values $connections]]
+        set before [tcl::mathop::+ {*}[lmap net_name $nets { net_length $net_name }]]
+        set here [dict get $gate_places $name]
+        set options [expr {[dict exists $substitutes $master] ? [dict get $substitutes $master] : {}}]
+        if {$options eq ""} {
+            foreach pin [dict keys $connections] { if {$pin ne "Y"} { lappend own $pin $pin } }
+            set options [list $master $own]
+            unset own
+        }
+        set best {}
+        foreach {spare_master spare_pins} $options {
+            if {![dict exists $free $spare_master]} continue
+            set candidate_index 0
+            foreach candidate [dict get $free $spare_master] {
+                dict set gate_places $name [lrange $candidate 1 2]
+                set after [expr {[tcl::mathop::+ {*}[lmap net_name $nets { net_length $net_name }]] +
+                    ($spare_master eq $master ? 0.0 : $substitute_cost)}]
+                set now [expr {$before + ([[$inst getMaster] getName] eq $master ? 0.0 : $substitute_cost)}]
+                if {$after < $now - 0.5 * $dbu && ($best eq "" || $after < [lindex $best 0])} {
+                    set best [list $after $spare_master $candidate_index $spare_pins $candidate]
+                }
+                incr candidate_index
+            }
+        }
+        dict set gate_places $name $here
+        if {$best eq ""} continue
+        lassign $best after spare_master candidate_index spare_pins candidate
+        # The old spare goes back to the free list.
+        dict lappend free [[$inst getMaster] getName] [list $inst {*}$here]
+        dict set free $spare_master [lreplace [dict get $free $spare_master] $candidate_index $candidate_index]
+        set new_inst [lindex $candidate 0]
+        dict set spare_pins Y Y
+        set mapped [lreplace $mapped [dict get $gate_index $name] [dict get $gate_index $name] \
+            [list $name $new_inst $connections $spare_pins]]
+        dict set gate_places $name [lrange $candidate 1 2]
+        incr moved
+    }
+    incr moves $moved
+    if {$moved == 0} break
+}
+puts "mapping improved by $moves moves"
+foreach gate $mapped {
+    lassign $gate name inst connections pin_map
+    dict set places [dict get $connections Y] [centre $inst]
+}
+
+# INPUT BUFFERS
+# The registers are x1 flops whose outputs already drive the hop decode, so a long new branch breaks
+# the slew limit. An input whose spares lie farther than buffer_reach from its register is taken
+# through the nearest free spare buffer instead, where that spare is no farther than buffer_near and
+# nearer than half the reach. An XOR with B low also passes the input and stands in where no buffer
+# is that near, but only for a reach up to xor_reach, because its x1 output is weak.
+set buffer_reach [expr {12.0 * $dbu}]
+set buffer_near [expr {12.0 * $dbu}]
+set buffers {BUFx4_ASAP7_75t_L {A A} XOR2x1_ASAP7_75t_L {A A}}
+set xor_reach [expr {30.0 * $dbu}]
+set input_loads {}
+foreach gate $mapped {
+    lassign $gate name inst connections pin_map
+    dict for {pin net_name} $connections {
+        if {$pin ne "Y" && [dict exists $port_nets $net_name]} { dict lappend input_loads $net_name $inst }
+    }
+}
+set reaches {}
+dict for {net_name insts} $input_loads {
+    lassign [dict get $places $net_name] x y
+    set reach 0.0
+    foreach inst $insts {
+        lassign [centre $inst] load_x load_y
+        set reach [expr {max($reach, hypot($load_x - $x, $load_y - $y))}]
+    }
+    lappend reaches [list $net_name $reach]
+}
+set input_buffers {}
+foreach item [lsort -real -decreasing -index 1 $reaches] {
+    lassign $item net_name reach
+    if {$reach <= $buffer_reach} break
+    lassign [dict get $places $net_name] x y
+    set best {}
+    foreach {spare_master pin_map} $buffers {
+        if {![dict exists $free $spare_master] || ([string match XOR* $spare_master] && $reach > $xor_reach)} continue
+        set index 0
+        foreach candidate [dict get $free $spare_master] {
+            set distance [expr {hypot([lindex $candidate 1] - $x, [lindex $candidate 2] - $y)}]
+            if {$distance <= $buffer_near && $distance <= $reach / 2 && $best eq ""} {
+                set best [list $distance $spare_master $index $pin_map]
+            } elseif {$distance <= $buffer_near && $distance <= $reach / 2 && $distance < [lindex $best 0]
+                && [lindex $best 1] eq $spare_master} {
+                set best [list $distance $spare_master $index $pin_map]
+            }
+            incr index
+        }
+    }
+    if {$best eq ""} continue
+    lassign $best distance spare_master index pin_map
+    set inst [lindex [dict get $free $spare_master] $index 0]
+    dict set free $spare_master [lreplace [dict get $free $spare_master] $index $index]
+    set buffered "buffered_[string map {\[ _ \] {}} $net_name]"
+    lappend mapped [list buffer_$buffered $inst [list A $net_name Y $buffered] [list A [dict get $pin_map A] Y Y]]
+    dict set input_buffers $net_name $buffered
+    puts [format "input %-16s reaches %5.1f um; buffered by %-20s %5.1f um from its register" $net_name \
+        [expr {$reach / $dbu}] [$inst getName] [expr {$distance / $dbu}]]
+}
+
+# The cone's gates read a buffered input from its buffer.
+set mapped [lmap gate $mapped {
+    lassign $gate name inst connections pin_map
+    if {![string match buffer_* $name]} {
+        set connections [dict map {pin net_name} $connections {
+            expr {$pin ne "Y" && [dict exists $input_buffers $net_name] ? [dict get $input_buffers $net_name] : $net_name}
+        }]
+    }
+    list $name $inst $connections $pin_map
+}]
+
 # CONNECTION
 # The spares leave their tie nets, and each cone net becomes a net of the layout.
 set changed [dict create]
 foreach gate $mapped {
-    lassign $gate name inst connections
+    lassign $gate name inst connections pin_map
     $inst setDoNotTouch 0
-    dict for {pin net_name} $connections {
-        set iterm [$inst findITerm $pin]
+    dict for {gate_pin net_name} $connections {
+        set iterm [$inst findITerm [dict get $pin_map $gate_pin]]
         set old [$iterm getNet]
         if {$old ne "NULL"} {
             dict set changed [$old getName] 1
@@ -240,8 +414,8 @@ puts $file [join $kept_nets "\n"]
 close $file
 set file [open $results/eco_spares.txt w]
 foreach gate $mapped {
-    lassign $gate name inst connections
-    puts $file "[$inst getName] [[$inst getMaster] getName]"
+    lassign $gate name inst connections pin_map
+    puts $file "[$inst getName] [[$inst getMaster] getName] $name"
 }
 close $file
 puts "header ECO: [llength $mapped] spares used, [llength $moved_loads] loads moved, [llength $route_nets] nets to route, [llength $kept_nets] of them keeping their wiring"

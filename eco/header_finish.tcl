@@ -21,6 +21,12 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/5_final.spef
 report_stage 5_header
 
+# The change must meet the stepping's slew limit by itself, since no cell may be added or resized.
+# Sign-off judges it; the count is printed here.
+set slew_violations [sta::max_slew_violation_count]
+puts "slew: $slew_violations pins over the limit"
+if {$slew_violations > 0} { report_check_types -max_slew -violators }
+
 # HAND-OFF
 write_db $results/5_final.odb
 write_def $results/5_final.def
