@@ -280,9 +280,9 @@ signoff: views header-synth
 	$(MAKE) --no-print-directory GRADE=base checks; own=$$?; \
 	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(FLIGHT); own_flight=$$?; \
 	$(MAKE) --no-print-directory GRADE=fast checks; own_fast=$$?; \
-	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(HEADER_ECO) \
+	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(HEADER_ECO) CHECK_SPARES=--spares-in-use \
 		CHECK_PINS="--pins-as views/base/$(DESIGN).lef"; own_header=$$?; \
-	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(FLIGHT_HEADER_ECO) \
+	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(FLIGHT_HEADER_ECO) CHECK_SPARES=--spares-in-use \
 		CHECK_PINS="--pins-as views/flight/$(DESIGN).lef"; own_flight_header=$$?; \
 	$(MAKE) --no-print-directory xprop; xprop=$$?; \
 	for status in $$base $$flight $$fast $$header $$flight_header $$own $$own_flight $$own_fast $$own_header \
@@ -325,6 +325,8 @@ xprop:
 # The grade's pins must also stand as in the base's committed abstract.
 CHECK_BUILD ?= $(BUILD)
 CHECK_PINS := $(if $(SDC_PREFIX),--pins-as views/base/$(DESIGN).lef)
+# A revision's layout may use spares (make checks CHECK_SPARES=--spares-in-use).
+CHECK_SPARES :=
 CHECK_LIBS := --lib '$(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*' \
 	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,--lib $(PLATFORM)/lib/NLDM/$(macro).lib)
 CHECK_TIMING = --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) $(CHECK_LIBS) --spef $(CHECK_BUILD)/5_final.spef \
@@ -333,7 +335,8 @@ CHECK_MODELS := $(foreach model,$(wildcard rtl/macros/*.v),--model $(model))
 .PHONY: checks
 checks:
 	@failed=0; \
-	python3 checks/floorplan.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) --settings flow/settings.tcl || failed=1; \
+	python3 checks/floorplan.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) --settings flow/settings.tcl \
+		$(CHECK_SPARES) || failed=1; \
 	checks/insertion_delay.tcl $(CHECK_TIMING) || failed=1; \
 	checks/clock_transition.tcl $(CHECK_TIMING) || failed=1; \
 	python3 checks/vt_share.py $(CHECK_BUILD)/5_final.v || failed=1; \
@@ -351,7 +354,7 @@ CI_LOGS := build/ci
 SIGNOFF_JOBS ?= 8
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_ITEMS := ci-signoff ci-model place equiv ci-early check-floorplan check-grade fast-place fast-equiv \
-	fast-early xprop check-selftest
+	fast-early header-bench xprop check-selftest
 CI_AFTER_PLACE := equiv ci-early check-floorplan
 CI_AFTER_FAST_PLACE := fast-equiv fast-early
 
@@ -359,6 +362,10 @@ ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_checks
 ci-model:
 	python3 model/test_model.py
+# The header check revision's patched sources, its model's tests and its bench with the new cases.
+.PHONY: header-bench
+header-bench: header-model
+	$(SIGNOFF) run signoff/$(DESIGN)_header_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_header
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/2_place.def --out build/signoff/ci_early$(OUT_SUFFIX)
 .PHONY: fast-place fast-equiv fast-early

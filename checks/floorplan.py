@@ -377,7 +377,7 @@ def spare_tiles(design, library, values, boxes):
     return tiles
 
 
-def check_spares(report, design, library, values, boxes, required):
+def check_spares(report, design, library, values, boxes, required, used):
     prefix = values["spare_prefix"]
     spares = {name: component for name, component in design.components.items() if name.startswith(prefix)}
     if not spares:
@@ -412,30 +412,41 @@ def check_spares(report, design, library, values, boxes, required):
             problems.append(f"tile {key[0]},{key[1]} ({100 * tiles[key][1]:.0f} % free rows) holds "
                             f"{len(gates)} spare gates and {len(tie)} tie cells")
 
-    # Vt, tie-offs and open outputs
+    # Vt, tie-offs and open outputs. After a metal-only change (used=True) a spare whose output drives
+    # a load is in use, and must then have an input off its tie cell.
+    in_use = 0
     for name, component in spares.items():
         if design_files.vt_of(component.master) == "SLVT":
             problems.append(f"{name} is SLVT ({component.master})")
+        if component.master.startswith("TIE"):
+            continue
         pins = library.macro(component.master).pins
+        inputs = {}
+        loads = []
         for pin_name, pin in pins.items():
             if pin.use in ("POWER", "GROUND"):
                 continue
             net = netlist.pins.get((name, pin_name))
             if pin.direction == "OUTPUT":
-                loads = netlist.loads.get(net, []) + [(port, "") for port in netlist.ports_on_net.get(net, [])]
-                if net is not None and not component.master.startswith("TIE") and loads:
-                    problems.append(f"{name}/{pin_name} drives {len(loads)} loads")
+                if net is not None:
+                    loads += netlist.loads.get(net, []) + [(port, "") for port in netlist.ports_on_net.get(net, [])]
                 continue
             drivers = netlist.drivers.get(net, []) if net is not None else []
-            tied = len(drivers) == 1 and drivers[0][0].startswith(prefix) \
+            inputs[pin_name] = len(drivers) == 1 and drivers[0][0].startswith(prefix) \
                 and design.components[drivers[0][0]].master.startswith("TIE")
+        if loads and used and not all(inputs.values()):
+            in_use += 1
+            continue
+        if loads:
+            problems.append(f"{name}/Y drives {len(loads)} loads" + (", with every input tied" if used else ""))
+        for pin_name, tied in inputs.items():
             if not tied:
                 what = "flop pin" if component.master.startswith("SDF") and pin_name in SPARE_TIED_FLOP_PINS \
                     else "input"
                 problems.append(f"{name}/{pin_name} ({what}) is not on a spare tie cell")
 
     flops = sum(1 for component in spares.values() if component.master.startswith("SDF"))
-    text = (f"{len(spares)} spares ({flops} flops) in {sum(1 for key in tiles if members[key])} tiles; "
+    text = (f"{len(spares)} spares ({flops} flops, {in_use} in use) in {sum(1 for key in tiles if members[key])} tiles; "
             f"{len(holding)} of {len(tiles)} tiles hold {100 * minimum:g} % rows or more")
     if problems:
         text += ": " + ", ".join(problems[:4]) + (f" and {len(problems) - 4} more" if len(problems) > 4 else "")
@@ -450,6 +461,8 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="a setting's value, where the file lacks it")
     parser.add_argument("--no-scan", action="store_true", help="the stage comes before scan stitching")
+    parser.add_argument("--spares-in-use", action="store_true",
+                        help="a metal-only change may use spares: one whose output is loaded needs an input off its tie")
     args = parser.parse_args()
 
     library = design_files.read_lefs(args.lef)
@@ -472,7 +485,7 @@ def main():
         check_halos(report, design, library, boxes)
         check_pin_channels(report, design, library, boxes)
         if all(key in values for key in ("spare_prefix", "spare_tile", "spare_min_free", "pin_channel")):
-            check_spares(report, design, library, values, boxes, required=not args.no_scan)
+            check_spares(report, design, library, values, boxes, required=not args.no_scan, used=args.spares_in_use)
         else:
             report.item("spare cells", False, "spare settings missing")
     check_pin_sides(report, design)

@@ -135,6 +135,12 @@ expect "floorplan untied spare input" FAIL "spare_0_0_nand2/B (input) is not on 
 edit $floorplan 's/^\(- c0_h ( hold1 Y )\)/\1 ( spare_0_0_inv0 Y )/' "$work/spare_loaded.def"
 expect "floorplan loaded spare output" FAIL "spare_0_0_inv0/Y drives 1 loads" \
     checks/floorplan.py --def "$work/spare_loaded.def" $cells $macros $settings
+expect "floorplan spare in use with tied inputs" FAIL "spare_0_0_inv0/Y drives 1 loads, with every input tied" \
+    checks/floorplan.py --def "$work/spare_loaded.def" $cells $macros $settings --spares-in-use
+edit $floorplan 's/ ( spare_0_0_inv0 A )//; s/^- cfg_enable ( tie_enable L )/- cfg_enable ( spare_0_0_inv0 Y )/; s/^\(- c0_q0 ( u_egress.out_data_q\\\[0\\\] QN )\)/\1 ( spare_0_0_inv0 A )/' \
+    "$work/spare_used.def"
+expect "floorplan spare in use" PASS "floorplan" \
+    checks/floorplan.py --def "$work/spare_used.def" $cells $macros $settings --spares-in-use
 edit $floorplan 's/ ( spare_0_0_flop SE )//; s/^\(- scan_en ( PIN scan_en )\)/\1 ( spare_0_0_flop SE )/' "$work/spare_flop.def"
 expect "floorplan spare flop on scan_en" FAIL "spare_0_0_flop/SE (flop pin) is not on a spare tie cell" \
     checks/floorplan.py --def "$work/spare_flop.def" $cells $macros $settings

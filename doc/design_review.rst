@@ -7,7 +7,8 @@ showed with a concrete case, the fix that went into the plan, and the test or
 run that covers it. R11 was found later, while the interface was written, and
 was reviewed the same way. R12 and R13 come from a second reading of the plan
 against the requirements after the RTL was written, and each was run on the
-RTL of that time, where both failed. Three more cases from that reading were
+RTL of that time, where both failed. R14 to R18 come from the review of the
+plan for release 1.2 (spare cells and the header check revision). Three more cases from that reading were
 already handled; they are listed after the table.
 
 .. list-table::
@@ -144,6 +145,63 @@ already handled; they are listed after the table.
        first, and otherwise the oldest frame. The plan derives that no frame
        is then dropped with ``out_ready`` high, for any hop order.
      - bench run ``repeat_hops``
+   * - R14
+     - A hop header 0x14A0_0042 with bit 18 upset is 0x14A4_0042. Without a
+       header check it opens its hop; a first draft of the check dropped any
+       header with a reserved bit set, so its 512 data words found no open
+       hop and the eight channels lost 16 frames at the next epoch. A
+       configuration word with a reserved bit upset lost its write.
+     - high
+     - The check applies only inside an open hop, where the likely cause is
+       an upset header bit on a data word, and such a word is taken as data.
+       Outside an open hop nothing changes.
+     - new case ``header_between`` of the header check revision's bench
+       (hop headers with reserved bits set between hops open their hops and
+       decode); run r10
+   * - R15
+     - With 300 words of a sub-band 2 hop taken, a sub-band 5 header with a
+       reserved bit upset was to be dropped without a cut, so 212 of sub-band
+       5's words would have filled sub-band 2's hop and been decoded with no
+       count to show it.
+     - high
+     - The rule targets the dominant case, an upset data word (512 of every
+       513 words), by taking the word as data, which keeps the hop aligned.
+       A genuine cutting header with a reserved bit upset is the stated cost
+       (header check note, "What the rule leaves uncovered").
+     - new case ``header_inside`` (data words with the header bit set, of
+       every type 0 to 15, decode to the sent bits and are not counted; a
+       configuration word and a status request with reserved bits at 0
+       inside a hop still act); it fails on the unrevised RTL and netlist,
+       run r10
+   * - R16
+     - Tied spare flops, about 25 to 50, would fail the project's scan check
+       on every level, because it fails on any register on no chain.
+     - medium
+     - Spares carry one name prefix. The scan check passes over spare flops,
+       and the spare check requires their clock, data, scan input and scan
+       enable on a spare tie cell and their output unloaded.
+     - ``checks/floorplan.py`` on every placed and routed layout; self-test
+       case "floorplan spare flop on scan_en" fails as it should
+   * - R17
+     - A 90% target on the share of windows checked by the sign-off DRC
+       would take 20 to 35 draws, because the draw favours wired windows and
+       about 40 windows over the bank rows, halos and die margin hold almost
+       no signal wire.
+     - medium
+     - Coverage is the share of signal wire length in checked windows, with
+       a target of 90% in at most 12 draws, measured by
+       ``checks/drc_coverage.py`` from the layout and each draw's windows.
+     - run r13 (DRC coverage of the release-1.2 base and of the revisions'
+       changed wires)
+   * - R18
+     - A flight revision configured only with the locked limits would be
+       timed with 5 ps of hold uncertainty and 160 ps of slew, so a flight
+       hold end between -5 and 0 ps would pass.
+     - medium
+     - The flight revision's modes read ``constraints/flight.sdc`` over each
+       base mode file, as the flight stepping does.
+     - ``signoff/saimaa_demod_flight_header_eco.toml``; its sign-off runs
+       time hold with 10 ps of uncertainty
 
 Cases found already handled:
 
