@@ -1,6 +1,8 @@
+.DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/equiv.mk
 include eco/header.mk
+include checks/drc_coverage.mk
 
 DESIGN := saimaa_demod
 # SPEED GRADES

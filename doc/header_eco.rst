@@ -86,8 +86,12 @@ base's and on the flight stepping's routed database:
    33 gates: 12 NAND2, 7 NOR2, 5 NAND3, 4 INV, 2 AOI21, 2 OAI21 and 1 NOR3.
 2. ``eco/header.tcl`` finds the registers ``fifo_hdr_q``, ``hop_open_q`` and
    ``fifo_data_q`` by name, and maps the gates in the order of their inputs
-   onto the nearest free spare of each master, free meaning every input still
-   on its group's tie cell. The spares leave their tie nets and are wired as
+   onto the nearest free spare, free meaning every input still on its
+   group's tie cell. A gate may also go onto a spare that gives its function
+   with its other inputs left low (a NAND2 onto an AOI21 or OAI21, a NOR2 or
+   an inverter onto a NOR3). A second pass moves gates to free spares that
+   shorten their nets, and an input whose gates lie far from its x1 register
+   is taken through a spare buffer near it (run r12). The spares leave their tie nets and are wired as
    the cone, and the three functional loads of the header bit move to the
    flag; the scan chain keeps the register's own output. Every net whose pins
    changed loses its wires, except one that has wiring on M5 or above.
@@ -119,20 +123,22 @@ revision; the removed wires of the changed nets lie on M1 to M4.
    * - figure
      - base revision
      - flight revision
-   * - spares used
-     - 33 of 440 gates
-     - 33 of 440 gates
+   * - spares used (gates and input buffers)
+     - 38 of 440 gates, in 6 groups
+     - 38 of 440 gates, in 6 groups
    * - loads moved to the flag
      - 3
      - 3
    * - nets rerouted
-     - 79
-     - 79
+     - 78
+     - 78
    * - of them keeping their M5 wiring, with a stub
      - 1
      - 1
    * - new wire (M2 / M3 / M4)
-     - 149 / 991 / 752 um
-     - 149 / 990 / 752 um
+     - 133 / 585 / 636 um
+     - 133 / 585 / 636 um
 
-These figures are from the revisions' ECO logs on the release-1.2 layouts.
+These figures are from the revisions' ECO logs on the release-1.2 layouts
+(run r12). The flight revision keeps 15 pins over its 120 ps slew limit, the
+worst at 136.9 ps, and is not signed off (run r12, "What failed").

@@ -475,6 +475,33 @@ up to 40% with the load.
    * - ``backpressure,repeat_hops``
      - 3.0 (1.7 and 1.6 alone)
 
+Header check revision
+---------------------
+
+The header check revision (``doc/header_eco.rst``) runs a patched copy of the
+bench (``eco/header/``, applied by ``make header-sources``) with two new
+cases from the patched model, both in the entry
+``malformed,reset_epoch,header_between,header_inside``:
+
+- ``header_between``: every hop header has a reserved bit set and arrives
+  while no hop is open, and a configuration word, a status request and an
+  ignored header with reserved bits set stand between hops. Every hop opens
+  and decodes, and the counters are exact. The case passes on the unrevised
+  design too, because nothing changes outside an open hop.
+- ``header_inside``: 98 data words with the header bit set, of every type 0
+  to 15 and each with a reserved bit set, and 55 more that each hold a single
+  reserved bit, are decoded as data and not counted. A configuration word, a
+  status request and an ignored header with reserved bits at 0 inside hops
+  still act. It fails on the frozen RTL and on the unrevised base and flight
+  netlists (run r10).
+
+The twelve entries took 26.0 s of CPU with the new cases (lowest of three
+passes). Not checked: a genuine hop header, configuration word or status
+request with a reserved bit upset inside an open hop, which the rule takes
+as data by design, and the bench's filler placement, which still counts
+every type-1 header word as a hop header (only ``saturated`` and
+``config_order`` use it, and their cases hold no such word).
+
 What is not checked
 -------------------
 

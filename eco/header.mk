@@ -3,7 +3,6 @@
 # applied, in build/header/. The frozen files stay as they are, so that make still rebuilds the released
 # layouts from them.
 HEADER := build/header
-HEADER_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 HEADER_PATCHES = $(sort $(wildcard eco/header/*.patch))
 HEADER_CASES := header_between header_inside
 HEADER_INPUTS = $(RTL) $(sort $(wildcard model/*.py)) tb/saimaa_demod_tb.sv doc/interface.rst \
@@ -77,6 +76,3 @@ header-bench-unrevised: header-sources
 		fi; \
 	done; \
 	[ $$failed -eq 0 ]
-
-# The Makefile includes this file ahead of its own first target, which stays the default goal.
-.DEFAULT_GOAL := $(HEADER_DEFAULT_GOAL)

@@ -118,11 +118,14 @@ foreach inst [$block getInsts] {
 # onto a NOR3, an inverter onto a NOR2 or NOR3. Substitutes cost a few microns more than the master
 # itself, so that they are used where the master is far. Pin maps run from the gate's pins to the
 # spare's.
-set substitutes {
-    NAND2x1_ASAP7_75t_L {NAND2x1_ASAP7_75t_L {A A B B} AOI21x1_ASAP7_75t_L {A A1 B A2} OAI21x1_ASAP7_75t_L {A A1 B B}}
-    NOR2x1_ASAP7_75t_L {NOR2x1_ASAP7_75t_L {A A B B} NOR3x1_ASAP7_75t_L {A A B B}}
-    INVx2_ASAP7_75t_L {INVx2_ASAP7_75t_L {A A} NOR2x1_ASAP7_75t_L {A A} NOR3x1_ASAP7_75t_L {A A}}
+proc mix_master {role} {
+    foreach {name master} $::spare_mix { if {[string match $role* $name]} { return $master } }
+    error "the spare mix has no $role"
 }
+set substitutes [dict create \
+    [mix_master nand2] [list [mix_master nand2] {A A B B} [mix_master aoi21] {A A1 B A2} [mix_master oai21] {A A1 B B}] \
+    [mix_master nor2] [list [mix_master nor2] {A A B B} [mix_master nor3] {A A B B}] \
+    [mix_master inv] [list [mix_master inv] {A A} [mix_master nor2] {A A} [mix_master nor3] {A A}]]
 set substitute_cost [expr {4.0 * $dbu}]
 # A register's x1 output takes a long branch worst, so its place weighs three times a gate's.
 set register_weight 3
@@ -281,7 +284,7 @@ foreach gate $mapped {
 # is that near, but only for a reach up to xor_reach, because its x1 output is weak.
 set buffer_reach [expr {12.0 * $dbu}]
 set buffer_near [expr {12.0 * $dbu}]
-set buffers {BUFx4_ASAP7_75t_L {A A} XOR2x1_ASAP7_75t_L {A A}}
+set buffers [list [mix_master buf] {A A} [mix_master xor2] {A A}]
 set xor_reach [expr {30.0 * $dbu}]
 set input_loads {}
 foreach gate $mapped {
