@@ -180,6 +180,17 @@ its 19 ECO cells. Its LEF differs from the base's only in its first line, and
 its port arcs from the base's by at most 0.1 ps, because the ECO cells sit
 inside the block, off the port paths.
 
+From release 1.2 the two header check revisions have their own sets as well,
+in ``build/saimaa_demod_header_eco/views/`` and
+``build/saimaa_demod_flight_header_eco/views/``, committed under
+``views/header_eco/`` and ``views/flight_header_eco/``. The revision changes
+no port and no pin, so each abstract's pins equal its stepping's, which
+``checks/views.py --pins-as`` holds on every ``make signoff``; the flight
+revision's SDCs carry the flight margins like the flight stepping's. The
+spare cells of release 1.2 lie inside the block and change no abstract. The
+tables below are from the release-1.1 layouts; the release-1.2 margins are
+in the README.
+
 The SRAMs have typical-only timing views, so figures that rest on them carry
 a 10% derate and are estimates.
 

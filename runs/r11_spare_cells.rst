@@ -105,4 +105,4 @@ The project's own checks on the new base (``make checks``):
      - 33.8 ps
 
 Sign-off figures of the three builds are in the release run's record
-(``runs/s13_release.rst``).
+(``runs/s15_release.rst``).

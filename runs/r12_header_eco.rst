@@ -104,4 +104,4 @@ synthesis and mapping farther out (62 um from a register), and even the base
 revision had three pins over 160 ps (an AOI21x1 at 204 ps); that trial was
 not kept. The flight revision is therefore pending on its slew limit after
 these attempts, with its best figure of 136.9 ps; every other target of the flight stepping is met by the
-revision's own checks and sign-off runs (``runs/s13_release.rst``).
+revision's own checks and sign-off runs (``runs/s15_release.rst``).
