@@ -112,6 +112,27 @@ macros' 6,691 um2. ``-`` means the stage does not measure the column.
      - 49,538
      - 7,565
      - ``r09_fast_grade.rst``
+   * - r11
+     - whole sign-off; release 1.2's base with spare cells (the grade and the
+       flight ECO rebuilt likewise)
+     - +20.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 49,333
+     - 7,504
+     - ``r11_spare_cells.rst``
+   * - r12
+     - whole sign-off; the header check revision on r11 and on its flight ECO
+     - +20.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 49,333
+     - 7,504
+     - ``r12_header_eco.rst``
 
 Function runs of the sign-off command:
 
@@ -175,6 +196,30 @@ Function runs of the sign-off command:
      - SIGNOFF PASS with the release bars: base 30 passed, flight 31, grade
        30, rebuilt and record compared; own checks pass on all three
      - ``s12_release.rst``
+   * - r10
+     - lock, design, bench, coverage, mutants of the header check revision;
+       its new cases on the frozen RTL and on the unrevised netlists
+     - pass on the revision; ``header_inside`` fails on the unrevised design
+     - ``r10_header_cases.rst``
+   * - s13
+     - release 1.2's levels before the release: every check but DRC (and
+       mutants on the unchanged RTL), recorded; the first base run was
+       stopped by the tie nets' names, a second ran out of memory beside two
+       others
+     - base revision all passed; flight revision failed electrical only
+     - ``r11_spare_cells.rst``, ``r12_header_eco.rst``
+   * - s14
+     - seeded DRC draws: eleven on the base, four on each revision
+     - every draw passed; base 90.03% of signal wire checked, every window
+       with a changed wire of both revisions checked
+     - ``r13_drc_coverage.rst``
+   * - s15
+     - release 1.2: ``make signoff RELEASE=1`` from a clean checkout of
+       commit 39e871b, all five levels rebuilt from RTL with their views
+     - SIGNOFF PASS with the release bars on base (30), flight (31), grade
+       (30) and base revision (31); flight revision 30 passed, electrical
+       failed
+     - ``s15_release.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
