@@ -174,6 +174,10 @@ four-state check (``make xprop``) passed:
      - 33.8 ps
      - 28.8 ps
 
+CI (``env HOME= .ci/run``) passed from clean clones of commit 39e871b (13
+items in 14.3 minutes) and of commit c206722, which records this run (12.2
+minutes); the header check revision's patched bench took 69 and 51 s of it.
+
 What was not run
 ----------------
 
