@@ -93,7 +93,16 @@ base's and on the flight stepping's routed database:
    shorten their nets, and an input whose gates lie far from its x1 register
    is taken through a spare buffer near it (run r12). The spares leave their tie nets and are wired as
    the cone, and the three functional loads of the header bit move to the
-   flag; the scan chain keeps the register's own output. Every net whose pins
+   flag; the scan chain keeps the register's own output. A slew repair then
+   reads every net of the change with the timer's placement estimate and
+   mends the worst, one move a round, with free spares alone: a gate of the
+   change moves to another free spare that can take it, or a free BUFx4, an
+   XOR2 with B low or the two INVx2 of one group in series takes over a
+   net's spare loads. Each move is made, estimated and undone, and the one
+   that most lowers the summed excess over the target stays. The target is
+   the stepping's own limit less the flow's 25% slew margin, 120 ps on the
+   base and 90 ps on the flight stepping, so the two revisions now differ
+   (run r14). Every net whose pins
    changed loses its wires, except one that has wiring on M5 or above.
 3. ``eco/route_held.tcl`` reads that layout into a scratch session from DEF,
    makes every other net special, with its wires as special wires, and routes
@@ -123,22 +132,29 @@ revision; the removed wires of the changed nets lie on M1 to M4.
    * - figure
      - base revision
      - flight revision
-   * - spares used (gates and input buffers)
-     - 38 of 440 gates, in 6 groups
-     - 38 of 440 gates, in 6 groups
+   * - spares used (gates, input buffers and repeaters)
+     - 42 of 440 gates, in 6 groups
+     - 47 of 440 gates, in 6 groups
+   * - of them placed by the slew repair
+     - 4 (1 XOR2 and 2 INVx2 as repeaters, 1 INVx2 moved)
+     - 9 (3 BUFx4, 2 XOR2 and 4 INVx2 as repeaters, 1 INVx2 moved)
    * - loads moved to the flag
      - 3
      - 3
    * - nets rerouted
-     - 78
-     - 78
+     - 82
+     - 87
    * - of them keeping their M5 wiring, with a stub
      - 1
      - 1
    * - new wire (M2 / M3 / M4)
-     - 133 / 585 / 636 um
-     - 133 / 585 / 636 um
+     - 142 / 597 / 695 um
+     - 150 / 599 / 706 um
+   * - worst data slew of the change at SS, flow extraction (limit)
+     - 122.0 ps at the XOR2 that buffers ``fifo_data_q[29]`` (160 ps)
+     - 108.6 ps at the output of ``fifo_data_q[18]`` (120 ps)
 
-These figures are from the revisions' ECO logs on the release-1.2 layouts
-(run r12). The flight revision keeps 15 pins over its 120 ps slew limit, the
-worst at 136.9 ps, and is not signed off (run r12, "What failed").
+These figures are from the revisions' ECO logs (``header.log``, ``splice.log``)
+on the release-1.2 layouts, run r14. Before the slew repair the flight
+revision kept 15 pins over its 120 ps limit, the worst at 136.9 ps (run r12,
+"What failed"); with it, both revisions meet their steppings' limits.

@@ -109,7 +109,10 @@ foreach inst [$block getInsts] {
         if {$driver eq "NULL" || ![string match "$spare_prefix*" [[$driver getInst] getName]]
             || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 0 }
     }
-    if {$tied} { dict lappend free $master [list $inst {*}[centre $inst]] }
+    if {$tied} {
+        dict lappend free $master [list $inst {*}[centre $inst]]
+        dict set spare_ties [$inst getName] $net
+    }
 }
 
 # MAPPING
@@ -380,6 +383,295 @@ foreach iterm $moved_loads {
 }
 dict set changed [$header_net getName] 1
 
+# SLEW REPAIR
+# The mapping places gates by distance alone, and x1 spare gates and the registers' x1 outputs break the
+# slew limit on wires of two tiles. The timer's placement estimate of every net of the change guides a
+# repair made of free spares alone. For the net with the worst slew, three kinds of move are tried:
+#   - a gate of the change that drives or loads the net goes to another free spare that can take it;
+#   - a free spare buffer takes over the net's spare loads: a BUFx4, an XOR2 with B low, or the two INVx2
+#     of one group in series;
+#   - the same, taking only the spare loads that lie nearer to the buffer than to the driver.
+# Each move is made, estimated and undone; the one that most lowers the nets' summed excess over the
+# target stays, and the rounds go on until every net meets the target or no move helps. The target lies
+# slew_margin percent under the stepping's limit, as the flow's own repair aims, because the estimate
+# read up to 8 ps under the routed extraction on these nets (run r14).
+set slew_target [expr {[sta::max_slew_check_limit] * (1.0 - $slew_margin / 100.0)}]
+set repair_reach [expr {30.0 * $dbu}]   ;# candidates lie this near the moved gate or the driver
+set repair_candidates 10                ;# nearest free spares tried for each move
+set repair_rounds 60
+
+# The change's cells: a record for each used spare, gate name to instance, role and pin map.
+set cells [dict create]
+foreach gate $mapped {
+    lassign $gate name inst connections pin_map
+    set role [expr {[string match buffer_* $name] ? "buffer" : [dict get $gate_masters $name]}]
+    dict set cells $name [list $inst $role $pin_map]
+}
+proc role_options {role pin_map} {
+    if {$role eq "buffer"} { return $::buffers }
+    if {[dict exists $::substitutes $role]} { return [dict get $::substitutes $role] }
+    set own {}
+    dict for {pin spare_pin} $pin_map { if {$pin ne "Y"} { lappend own $pin $pin } }
+    list $role $own
+}
+
+# Reconnections are journalled, so that a move can be undone. Held nets and cells give way for the change.
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    set inst [$iterm getInst]
+    set held_inst [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set held_nets {}
+    foreach held_net [list $old $net] {
+        if {$held_net ne "NULL"} {
+            dict set held_nets $held_net [$held_net isDoNotTouch]
+            $held_net setDoNotTouch 0
+        }
+    }
+    if {$old ne "NULL"} { $iterm disconnect }
+    if {$net ne "NULL"} { $iterm connect $net }
+    dict for {held_net flag} $held_nets { $held_net setDoNotTouch $flag }
+    $inst setDoNotTouch $held_inst
+}
+set journal {}
+proc attach {iterm net} {
+    set old [$iterm getNet]
+    if {$old eq $net} return
+    lappend ::journal [list $iterm $old]
+    reconnect $iterm $net
+}
+proc undo {mark} {
+    while {[llength $::journal] > $mark} {
+        lassign [lindex $::journal end] iterm old
+        set ::journal [lrange $::journal 0 end-1]
+        reconnect $iterm $old
+    }
+}
+
+# Moves. A gate's pins keep their nets on the new spare, and the old spare's inputs go back to its tie.
+proc relocate {name spare spare_pins} {
+    lassign [dict get $::cells $name] inst role pin_map
+    dict set spare_pins Y Y
+    foreach {pin spare_pin} $pin_map {
+        set iterm [$inst findITerm $spare_pin]
+        attach [$spare findITerm [dict get $spare_pins $pin]] [$iterm getNet]
+        attach $iterm [expr {$pin eq "Y" ? "NULL" : [dict get $::spare_ties [$inst getName]]}]
+    }
+}
+# A buffer made of one spare (pins A and Y) or of two INVx2 in series takes the given loads.
+set repeaters 0
+proc insert_buffer {net spares loads} {
+    set input $net
+    foreach spare $spares {
+        set output [odb::dbNet_create $::block "$::eco_prefix[incr ::repeaters]_repeated"]
+        lappend ::created $output
+        attach [$spare findITerm A] $input
+        attach [$spare findITerm Y] $output
+        set input $output
+    }
+    foreach iterm $loads { attach $iterm $input }
+}
+set created {}
+proc forget_created {} {
+    foreach net $::created { if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net } }
+    set ::created {}
+}
+
+# The nets of the change are those on the used spares, tie nets left out, and the header bit's.
+# A move in trial is not booked yet, so the instances of its journal count too.
+proc change_nets {} {
+    set nets [dict create]
+    set insts [lmap cell [dict values $::cells] { lindex $cell 0 }]
+    foreach entry $::journal { lappend insts [[lindex $entry 0] getInst] }
+    foreach inst [lsort -unique $insts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+            dict set nets $net 1
+        }
+    }
+    dict keys $nets
+}
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+# Excess over the target summed over the change's nets, and the worst slew with its net.
+proc slew_cost {} {
+    estimate_parasitics -placement
+    set excess 0.0
+    set worst {0.0 NULL}
+    foreach net [change_nets] {
+        set slew [net_slew $net]
+        set excess [expr {$excess + max(0.0, $slew - $::slew_target)}]
+        if {$slew > [lindex $worst 0]} { set worst [list $slew $net] }
+    }
+    list $excess {*}$worst
+}
+proc nearest_free {masters x y count} {
+    set found {}
+    foreach master $masters {
+        if {![dict exists $::free $master]} continue
+        foreach candidate [dict get $::free $master] {
+            lassign $candidate inst spare_x spare_y
+            set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+            if {$distance <= $::repair_reach} { lappend found [list $distance $master $inst] }
+        }
+    }
+    lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]
+}
+proc take_free {inst} {
+    set master [[$inst getMaster] getName]
+    set list [dict get $::free $master]
+    set index [lsearch -index 0 $list $inst]
+    dict set ::free $master [lreplace $list $index $index]
+}
+proc give_free {inst} {
+    dict lappend ::free [[$inst getMaster] getName] [list $inst {*}[centre $inst]]
+}
+proc cell_of_inst {inst} {
+    dict for {name cell} $::cells { if {[lindex $cell 0] eq $inst} { return $name } }
+    return ""
+}
+
+# The moves for one net, each a script of attach calls and a script that books it once chosen.
+proc net_moves {net} {
+    set moves {}
+    set driver [$net getFirstOutput]
+    set driver_place [centre [$driver getInst]]
+    set spare_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [cell_of_inst [$iterm getInst]] ne ""} { lappend spare_loads $iterm }
+    }
+    # Gates of the change on the net, moved to other free spares.
+    set gates [lmap iterm [concat [list $driver] $spare_loads] { cell_of_inst [$iterm getInst] }]
+    foreach name [lsort -unique $gates] {
+        if {$name eq ""} continue
+        lassign [dict get $::cells $name] inst role pin_map
+        lassign [centre $inst] x y
+        foreach {master spare_pins} [role_options $role $pin_map] {
+            foreach candidate [nearest_free [list $master] $x $y $::repair_candidates] {
+                set spare [lindex $candidate 2]
+                lappend moves [list "relocate $name to [$spare getName]" \
+                    [list relocate $name $spare $spare_pins] \
+                    [list book_relocation $name $spare $spare_pins]]
+            }
+        }
+    }
+    # Spare buffers near the driver, taking all the net's spare loads or the far ones.
+    if {[llength $spare_loads] == 0} { return $moves }
+    lassign $driver_place x y
+    set options {}
+    foreach candidate [nearest_free [list [mix_master buf] [mix_master xor2]] $x $y $::repair_candidates] {
+        lappend options [list [lindex $candidate 2]]
+    }
+    set inverters [nearest_free [list [mix_master inv]] $x $y 100]
+    foreach first $inverters {
+        foreach second $inverters {
+            set a [lindex $first 2]
+            set b [lindex $second 2]
+            if {$a eq $b || [lindex $first 0] > [lindex $second 0]} continue
+            if {[distance [centre $a] [centre $b]] > 2.0 * $::dbu} continue
+            lappend options [list $a $b]
+        }
+    }
+    foreach spares $options {
+        set place [centre [lindex $spares 0]]
+        set far {}
+        foreach iterm $spare_loads {
+            set load [centre [$iterm getInst]]
+            if {[distance $load $place] < [distance $load $driver_place]} {
+                lappend far $iterm
+            }
+        }
+        foreach loads [lsort -unique [list $spare_loads $far]] {
+            if {[llength $loads] == 0} continue
+            lappend moves [list "buffer [$net getName] by [lmap s $spares { $s getName }] for [llength $loads] loads" \
+                [list insert_buffer $net $spares $loads] [list book_buffer $spares]]
+        }
+    }
+    return $moves
+}
+proc distance {a b} { expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])} }
+proc book_relocation {name spare spare_pins} {
+    lassign [dict get $::cells $name] inst role pin_map
+    take_free $spare
+    give_free $inst
+    $inst setDoNotTouch 1
+    dict set spare_pins Y Y
+    dict set ::cells $name [list $spare $role $spare_pins]
+}
+proc book_buffer {spares} {
+    foreach spare $spares {
+        take_free $spare
+        set master [[$spare getMaster] getName]
+        set role [expr {$master eq [mix_master inv] ? $master : "buffer"}]
+        dict set ::cells "repeater_[$spare getName]" [list $spare $role {A A Y Y}]
+    }
+}
+
+lassign [slew_cost] excess worst worst_net
+puts [format "slew repair: target %.1f ps, summed excess %.1f ps, worst %.1f ps on %s" $slew_target $excess \
+    $worst [$worst_net getName]]
+set stuck {}
+for {set round 1} {$round <= $repair_rounds && $excess > 0.0} {incr round} {
+    # The worst net that a move may still help.
+    set order [lsort -real -decreasing -index 0 [lmap net [change_nets] { list [net_slew $net] $net }]]
+    set target_net ""
+    foreach item $order {
+        lassign $item slew net
+        if {$slew <= $slew_target} break
+        if {![dict exists $stuck $net]} {
+            set target_net $net
+            break
+        }
+    }
+    if {$target_net eq ""} break
+    set best {}
+    foreach move [net_moves $target_net] {
+        lassign $move text apply book
+        set mark [llength $journal]
+        eval $apply
+        lassign [slew_cost] after after_worst
+        undo $mark
+        forget_created
+        if {$after < $excess - 0.1 && ($best eq "" || $after < [lindex $best 0])} {
+            set best [list $after $after_worst $move]
+        }
+    }
+    if {$best eq ""} {
+        dict set stuck $target_net 1
+        puts [format "round %2d: no move helps %s (%.1f ps)" $round [$target_net getName] [net_slew $target_net]]
+        continue
+    }
+    lassign $best after after_worst move
+    lassign $move text apply book
+    eval $apply
+    eval $book
+    set created {}
+    set stuck {}
+    lassign [slew_cost] excess worst worst_net
+    puts [format "round %2d: %s; summed excess %.1f ps, worst %.1f ps on %s" $round $text $excess $worst \
+        [$worst_net getName]]
+}
+foreach {name cell} $cells {
+    foreach iterm [[lindex $cell 0] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+    }
+}
+foreach entry $journal {
+    lassign $entry iterm old
+    if {$old ne "NULL"} { dict set changed [$old getName] 1 }
+}
+puts [format "slew repair: worst estimated slew %.1f ps on %s, %d spares in the change" $worst [$worst_net getName] \
+    [dict size $cells]]
+
 # ROUTING HANDOVER
 # The changed nets are routed again below the held layers. A net with wiring on a held layer keeps all
 # of its wiring, and the router gives it a second path to its pins below them; the others lose theirs.
@@ -416,11 +708,11 @@ set file [open $results/eco_kept.txt w]
 puts $file [join $kept_nets "\n"]
 close $file
 set file [open $results/eco_spares.txt w]
-foreach gate $mapped {
-    lassign $gate name inst connections pin_map
+dict for {name cell} $cells {
+    set inst [lindex $cell 0]
     puts $file "[$inst getName] [[$inst getMaster] getName] $name"
 }
 close $file
-puts "header ECO: [llength $mapped] spares used, [llength $moved_loads] loads moved, [llength $route_nets] nets to route, [llength $kept_nets] of them keeping their wiring"
+puts "header ECO: [dict size $cells] spares used, [llength $moved_loads] loads moved, [llength $route_nets] nets to route, [llength $kept_nets] of them keeping their wiring"
 write_def $results/eco_unrouted.def
 write_db $results/eco_unrouted.odb

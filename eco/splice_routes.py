@@ -15,6 +15,24 @@ def net_entries(text):
     return entries
 
 
+def route_lengths(text, units):
+    """Wire length in um on each layer of a net entry's routing statements."""
+    lengths = {}
+    routing = text[text.index("+ ROUTED") + len("+ ROUTED"):] if "+ ROUTED" in text else ""
+    for statement in re.split(r"\bNEW\b", routing):
+        words = statement.split()
+        if not words:
+            continue
+        points = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+            last = points[-1] if points else (None, None)
+            points.append((float(last[0] if x == "*" else x), float(last[1] if y == "*" else y)))
+        length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:]))
+        if length:
+            lengths[words[0]] = lengths.get(words[0], 0.0) + length / units
+    return lengths
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patched", required=True, help="DEF with the changed nets unrouted")
@@ -32,7 +50,9 @@ def main():
     patched_entries = net_entries(patched)
     routed_entries = net_entries(routed)
 
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", routed).group(1))
     replacements = []
+    new_wire = {}
     for name, def_name in def_names.items():
         key = def_name if def_name in patched_entries else name
         stub = key + "_eco_stub" if name in kept else key
@@ -46,6 +66,8 @@ def main():
         pins = len(re.findall(r"\( \S+ \S+ \)", new_text.split("+")[0]))
         if "+ ROUTED" not in new_text and pins > 1:
             sys.exit(f"net {name} has no route in the routed DEF")
+        for layer, length in route_lengths(new_text, units).items():
+            new_wire[layer] = new_wire.get(layer, 0.0) + length
         if name in kept:
             # DEF takes several ROUTED statements for a net: the stub's route follows the old wiring.
             new_text = old_text.rstrip().rstrip(";").rstrip() + "\n      " + \
@@ -58,6 +80,7 @@ def main():
         patched = patched[:start] + text + patched[end:]
     open(args.out, "w").write(patched)
     print(f"spliced the routes of {len(replacements)} nets")
+    print("new wire: " + ", ".join(f"{layer} {length:.1f} um" for layer, length in sorted(new_wire.items())))
 
 
 if __name__ == "__main__":
