@@ -133,6 +133,17 @@ macros' 6,691 um2. ``-`` means the stage does not measure the column.
      - 49,333
      - 7,504
      - ``r12_header_eco.rst``
+   * - r14
+     - whole sign-off; the header check revisions again, with the slew repair
+       from free spares
+     - +20.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 49,333
+     - 7,504
+     - ``r14_header_slew.rst``
 
 Function runs of the sign-off command:
 
@@ -220,6 +231,12 @@ Function runs of the sign-off command:
        (30) and base revision (31); flight revision 30 passed, electrical
        failed
      - ``s15_release.rst``
+   * - s16
+     - whole sign-off of both header check revisions of r14 (the flight one
+       with the release bars, both recorded); four seeded DRC draws on each
+     - SIGNOFF PASS: flight revision 31 passed with the release bars, both
+       30 passed recorded; every window with a changed wire checked
+     - ``s16_revisions.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.

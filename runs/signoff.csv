@@ -64,11 +64,11 @@ saimaa_demod_flight_header_eco,header_eco_cells_added,0
 saimaa_demod_flight_header_eco,hold_slack_ns,0.004042
 saimaa_demod_flight_header_eco,max_delays_ns,11.111
 saimaa_demod_flight_header_eco,period_ns,1.111
-saimaa_demod_flight_header_eco,power_mw,61.8347
+saimaa_demod_flight_header_eco,power_mw,61.8369
 saimaa_demod_flight_header_eco,setup_slack_ns,0.032853
 saimaa_demod_flight_header_eco,synth_cells,36541
 saimaa_demod_flight_header_eco,timed_endpoints,40386
-saimaa_demod_flight_header_eco,wire_length_um,300634
+saimaa_demod_flight_header_eco,wire_length_um,300734
 saimaa_demod_header_eco,bench_cycles,31920
 saimaa_demod_header_eco,bench_frame_latency_cycles,264
 saimaa_demod_header_eco,bench_hop_overhead_cycles,5
@@ -79,11 +79,11 @@ saimaa_demod_header_eco,die_area_um2,27647.1
 saimaa_demod_header_eco,excepted_endpoints,184
 saimaa_demod_header_eco,exceptions,6
 saimaa_demod_header_eco,header_eco_cells_added,0
-saimaa_demod_header_eco,hold_slack_ns,0.008687
+saimaa_demod_header_eco,hold_slack_ns,0.008688
 saimaa_demod_header_eco,max_delays_ns,11.111
 saimaa_demod_header_eco,period_ns,1.111
-saimaa_demod_header_eco,power_mw,61.832
-saimaa_demod_header_eco,setup_slack_ns,0.032853
+saimaa_demod_header_eco,power_mw,61.8337
+saimaa_demod_header_eco,setup_slack_ns,0.032854
 saimaa_demod_header_eco,synth_cells,36541
 saimaa_demod_header_eco,timed_endpoints,40386
-saimaa_demod_header_eco,wire_length_um,300590
+saimaa_demod_header_eco,wire_length_um,300669
