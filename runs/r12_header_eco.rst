@@ -105,3 +105,7 @@ revision had three pins over 160 ps (an AOI21x1 at 204 ps); that trial was
 not kept. The flight revision is therefore pending on its slew limit after
 these attempts, with its best figure of 136.9 ps; every other target of the flight stepping is met by the
 revision's own checks and sign-off runs (``runs/s15_release.rst``).
+
+A fourth attempt, a slew repair driven by the timer's estimate and made of
+free spares alone, closed the flight revision's limit without a change of
+the base layers (``runs/r14_header_slew.rst``).

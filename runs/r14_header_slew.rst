@@ -136,9 +136,9 @@ Costs and what stays
 - The two revisions no longer make the same choices: the flight revision
   uses five more spares, because its target is lower. Both derive the target
   from their own stepping's limit, so neither script nor setting differs.
-- 47 of the 440 spare gates are used, 31 of them in the four groups next to
-  the FIFO's output registers, which hold few free gates now. A later
-  revision near the ingress FIFO will find fewer spares there.
+- 47 of the 440 spare gates are used, 36 of them in the four groups next to
+  the FIFO's output registers, which keep 4 of their 40 gates free. A later
+  revision near the ingress FIFO will reach farther for its spares.
 - The repair aims at 90 ps on the flight stepping and reaches 109 ps by the
   estimate; the 11 ps left to the limit rests on the estimate reading at
   most 8 ps under the routed extraction on these nets (see above). Routed,
