@@ -237,6 +237,13 @@ Function runs of the sign-off command:
      - SIGNOFF PASS: flight revision 31 passed with the release bars, both
        30 passed recorded; every window with a changed wire checked
      - ``s16_revisions.rst``
+   * - s17
+     - release 1.2.1: ``make signoff RELEASE=1`` from a clean checkout of
+       commit b120c00, all five levels rebuilt from RTL with their views
+     - SIGNOFF PASS with the release bars on all five: base (30), flight
+       (31), grade (30), base revision (31), flight revision (31); own
+       checks pass on all five
+     - ``s17_release.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
