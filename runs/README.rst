@@ -244,6 +244,12 @@ Function runs of the sign-off command:
        (31), grade (30), base revision (31), flight revision (31); own
        checks pass on all five
      - ``s17_release.rst``
+   * - s18
+     - seeded DRC draws: eleven on the flight stepping (the base's seeds) and
+       eleven on the grade (its own, chosen from probed window sets)
+     - every draw passed; flight stepping 90.04% and grade 90.53% of signal
+       wire checked
+     - ``r13_drc_coverage.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.

@@ -85,3 +85,63 @@ unchecked; the probed window sets showed seeds 22, 28 and 24 to cover them:
 The flight revision's four draws of the same seeds give the same windows,
 71.07% of its wire and no unchecked window with a changed wire. Every draw
 of both revisions passed.
+
+After the slew repair (run r14) the revisions were drawn again with the same
+seeds; ``runs/s16_revisions.rst`` gives the tables: every window holding one
+of the 82 and 87 changed nets checked, every draw passed.
+
+Flight stepping and 1 GHz grade (run s18)
+-----------------------------------------
+
+Seeded draws were later run on the flight stepping and the grade as well, on
+the working builds of release 1.2.1, whose DEFs equal those of its release
+run s17 byte for byte; the release draw of each is s17's.
+
+The flight stepping differs from the base by its 43 ECO cells, so the base's
+eleven seeds draw the same windows on it. Twelve draws check 90.04% of its
+299,416 um of signal wire:
+
+.. code-block:: text
+
+   draw  status  windows   new   new wire um  new share  cumulative  folder
+      1  pass         57    57     98598.827     32.93%      32.93%  release run s17 (no seed)
+      2  pass         57    43     56126.953     18.75%      51.68%  build/signoff/drc_flight_s1
+      3  pass         57    26     38130.106     12.73%      64.41%  build/signoff/drc_flight_s12
+      4  pass         57    17     23495.931      7.85%      72.26%  build/signoff/drc_flight_s28
+      5  pass         57    12     13240.080      4.42%      76.68%  build/signoff/drc_flight_s25
+      6  pass         57    10      9473.583      3.16%      79.84%  build/signoff/drc_flight_s4
+      7  pass         57    11      8373.197      2.80%      82.64%  build/signoff/drc_flight_s27
+      8  pass         57     8      6594.063      2.20%      84.84%  build/signoff/drc_flight_s10
+      9  pass         57     6      6251.620      2.09%      86.93%  build/signoff/drc_flight_s3
+     10  pass         57     5      4455.206      1.49%      88.42%  build/signoff/drc_flight_s23
+     11  pass         57     5      2920.353      0.98%      89.39%  build/signoff/drc_flight_s20
+     12  pass         57     6      1920.770      0.64%      90.04%  build/signoff/drc_flight_s30
+   unchecked: 79 windows, 29835.692 um (9.96%)
+   PASS drc_coverage 90.04%
+
+The grade is a layout of its own, so its seeds were chosen as the base's
+were: seeds 1 to 30 were started on it, stopped once their window files were
+cut, and taken greedily after the release draw. Eleven seeded draws, run in
+full, and the release draw check 90.53% of its 303,174 um of signal wire:
+
+.. code-block:: text
+
+   draw  status  windows   new   new wire um  new share  cumulative  folder
+      1  pass         57    57     95617.515     31.54%      31.54%  release run s17 (no seed)
+      2  pass         57    38     67990.116     22.43%      53.96%  build/signoff/drc_fast_s15
+      3  pass         57    27     32871.697     10.84%      64.81%  build/signoff/drc_fast_s27
+      4  pass         57    23     22451.256      7.41%      72.21%  build/signoff/drc_fast_s18
+      5  pass         57    15     17880.962      5.90%      78.11%  build/signoff/drc_fast_s11
+      6  pass         57    11      8469.772      2.79%      80.90%  build/signoff/drc_fast_s17
+      7  pass         57     8      7862.874      2.59%      83.50%  build/signoff/drc_fast_s20
+      8  pass         57     6      6450.500      2.13%      85.63%  build/signoff/drc_fast_s21
+      9  pass         57     7      4581.258      1.51%      87.14%  build/signoff/drc_fast_s2
+     10  pass         57     4      4244.773      1.40%      88.54%  build/signoff/drc_fast_s16
+     11  pass         57     4      3416.483      1.13%      89.66%  build/signoff/drc_fast_s23
+     12  pass         57     4      2634.455      0.87%      90.53%  build/signoff/drc_fast_s7
+   unchecked: 81 windows, 28702.396 um (9.47%)
+   PASS drc_coverage 90.53%
+
+Every draw of both passed, with no marker outside the stock classes. What
+stays unchecked on each is, as on the base, mostly the die margin and the
+strips over the bank rows.
