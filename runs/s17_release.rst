@@ -176,5 +176,6 @@ What was not run
 ----------------
 
 DRC in this run covers the 57 windows of its own draw on each level; the
-seeded draws that bring the base and the flight stepping to 90% and check
-every window of the revisions' changed wires are runs r13, s16 and s18.
+seeded draws that bring the base, the flight stepping and the grade to 90%
+and check every window of the revisions' changed wires are runs r13, s16
+and s18.
