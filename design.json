@@ -13,6 +13,7 @@
     "rtl/dif8_stage.v",
     "rtl/egress.v",
     "rtl/frame_pointers.v",
+    "rtl/header_check.v",
     "rtl/hop_control.v",
     "rtl/ingress_fifo.v",
     "rtl/metric_packer.v",
@@ -24,6 +25,7 @@
     "rtl/sram_128x64.v",
     "rtl/sram_256x64.v",
     "rtl/sram_64x28.v",
+    "rtl/sram_clock_gate.v",
     "rtl/synchronizer.v",
     "rtl/tone_energy.v",
     "rtl/tone_fft.v",
@@ -67,7 +69,7 @@
       "+test=reset_short",
       "+test=fe_late",
       "+test=overrun,read_overwrite,queue_full",
-      "+test=malformed,reset_epoch",
+      "+test=malformed,reset_epoch,header_between,header_inside",
       "+test=config,config_order",
       "+test=status_frame",
       "+test=ties,current_subband",

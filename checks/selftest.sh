@@ -158,6 +158,10 @@ expect "scan_shift closed clock gate" FAIL "pattern lost on chain 1" \
 expect "xprop status without reset" FAIL "are X or Z after reset" \
     checks/xprop.sh --simulator "$simulator" --work "$work/xprop_bad" --source tests/checks/xprop/unreset_status.v
 
+# CAPTURE ASSERTIONS
+expect "capture assertions unmoved capture" FAIL "0 of 1 moved captures caught" \
+    checks/capture_assertions.sh --simulator "$simulator" --work "$work/capture_bad" --mutants tests/checks/capture/unmoved.txt
+
 # HAND-OFF VIEWS
 # The committed base views are the good set; each bad set is a copy with one view changed.
 views_copy() {

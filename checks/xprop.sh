@@ -24,7 +24,7 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$work" ] || { echo "$usage"; fail "cannot run: --work missing"; }
 [ -x "$simulator" ] || fail "cannot run: simulator hook $simulator not found"
-[ -n "$sources" ] || sources="$(ls rtl/*.v rtl/macros/*.v 2>/dev/null) tb/sim_cells.v"
+[ -n "$sources" ] || sources="$(ls rtl/*.v rtl/macros/*.v 2>/dev/null) tb/sim_cells.v $here/sim_sram_gate_cell.v"
 
 # SOURCES
 rm -rf "$work"

@@ -14,6 +14,7 @@ module bank_reader (
     output wire [2:0]   read_bank1,
     output wire [7:0]   read_address,
     input  wire [511:0] bank_data,      // bank b at [64b+63:64b]
+    input  wire [7:0]   bank_ce,        // the banks' chip enables, read only by the capture assertion
     output reg          vit_valid,
     output reg          vit_first,
     output reg          vit_last,
@@ -142,15 +143,23 @@ module bank_reader (
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_capture
             localparam [2:0] BANK = bank;
 
+            wire        capture = sram_valid & ((sram_bank0 == BANK) | (sram_bank1 == BANK));
             wire        capture_clk;
             reg  [63:0] data_q;
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (sram_valid & ((sram_bank0 == BANK) | (sram_bank1 == BANK))),
+                .enable      (capture),
                 .test_enable (scan_en),
                 .gated_clk   (capture_clk)
             );
+
+            // The bank's clock is gated by its chip enable, so a bank that was not enabled keeps its
+            // last word: data is taken only in the cycle after the bank's chip enable was high.
+            always @(posedge clk) begin
+                if (!rst && capture)
+                    assert ($past(bank_ce[bank]));
+            end
 
             always @(posedge capture_clk) begin
                 data_q <= bank_data[64 * bank +: 64];

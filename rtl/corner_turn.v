@@ -110,9 +110,16 @@ module corner_turn #(
     wire [27:0] read_data_b0;
     wire [27:0] read_data_b1;
 
+    // The chip enables also gate the macros' clocks.
+    wire ce_a0 = write_buffer ? read_a : write_a;
+    wire ce_a1 = write_buffer ? write_a : read_a;
+    wire ce_b0 = write_buffer ? read_b : write_b;
+    wire ce_b1 = write_buffer ? write_b : read_b;
+
     sram_64x28 u_ram_a0 (
         .clk     (clk),
-        .ce_in   (write_buffer ? read_a : write_a),
+        .scan_en (scan_en),
+        .ce_in   (ce_a0),
         .we_in   (~write_buffer & write_a),
         .addr_in (write_buffer ? read_address : write_address),
         .wd_in   ({mix_a_q, mix_a_i}),
@@ -121,7 +128,8 @@ module corner_turn #(
 
     sram_64x28 u_ram_a1 (
         .clk     (clk),
-        .ce_in   (write_buffer ? write_a : read_a),
+        .scan_en (scan_en),
+        .ce_in   (ce_a1),
         .we_in   (write_buffer & write_a),
         .addr_in (write_buffer ? write_address : read_address),
         .wd_in   ({mix_a_q, mix_a_i}),
@@ -130,7 +138,8 @@ module corner_turn #(
 
     sram_64x28 u_ram_b0 (
         .clk     (clk),
-        .ce_in   (write_buffer ? read_b : write_b),
+        .scan_en (scan_en),
+        .ce_in   (ce_b0),
         .we_in   (~write_buffer & write_b),
         .addr_in (write_buffer ? read_address : write_address),
         .wd_in   ({mix_b_q, mix_b_i}),
@@ -139,7 +148,8 @@ module corner_turn #(
 
     sram_64x28 u_ram_b1 (
         .clk     (clk),
-        .ce_in   (write_buffer ? write_b : read_b),
+        .scan_en (scan_en),
+        .ce_in   (ce_b1),
         .we_in   (write_buffer & write_b),
         .addr_in (write_buffer ? write_address : read_address),
         .wd_in   ({mix_b_q, mix_b_i}),
@@ -203,9 +213,11 @@ module corner_turn #(
         end
     end
 
+    wire       lane_a_capture = fetch_a;
+
     clock_gate u_gate_lane_a (
         .clk         (clk),
-        .enable      (fetch_a),
+        .enable      (lane_a_capture),
         .test_enable (scan_en),
         .gated_clk   (lane_a_clk)
     );
@@ -219,12 +231,23 @@ module corner_turn #(
         epoch_q <= fetch_epoch;
     end
 
+    wire       lane_b_capture = fetch_b;
+
     clock_gate u_gate_lane_b (
         .clk         (clk),
-        .enable      (fetch_b),
+        .enable      (lane_b_capture),
         .test_enable (scan_en),
         .gated_clk   (lane_b_clk)
     );
+
+    // With the macro clocks gated, a macro that was not enabled keeps its last word: each lane takes read
+    // data only in the cycle after the chip enable of the macro that it reads was high.
+    always @(posedge clk) begin
+        if (!rst && lane_a_capture)
+            assert (fetch_buffer ? $past(ce_a1) : $past(ce_a0));
+        if (!rst && lane_b_capture)
+            assert (fetch_buffer ? $past(ce_b1) : $past(ce_b0));
+    end
 
     always @(posedge lane_b_clk) begin
         ct_b_i <= fetch_buffer ? read_data_b1[13:0] : read_data_b0[13:0];

@@ -104,6 +104,7 @@ module deinterleaver #(
     wire [2:0]   read_bank1;
     wire [7:0]   read_address;
     wire [511:0] bank_data;
+    wire [7:0]   bank_ce;           // the banks' chip enables, which also gate their clocks
     wire         start;
     wire [6:0]   pick_key;
     wire         stream_hit;
@@ -123,6 +124,7 @@ module deinterleaver #(
         .read_bank1   (read_bank1),
         .read_address (read_address),
         .bank_data    (bank_data),
+        .bank_ce      (bank_ce),
         .vit_valid    (vit_valid),
         .vit_first    (vit_first),
         .vit_last     (vit_last),
@@ -207,13 +209,15 @@ module deinterleaver #(
 
             assign bank_read[bank] = read_active & ((read_bank0 == BANK) | (read_bank1 == BANK));
             assign bank_write[bank] = issue & (head_bank == BANK);
+            assign bank_ce[bank] = bank_read[bank] | bank_write[bank];
         end
     endgenerate
 
     // BANKS
     sram_256x64 u_bank0 (
         .clk     (clk),
-        .ce_in   (bank_read[0] | bank_write[0]),
+        .scan_en (scan_en),
+        .ce_in   (bank_ce[0]),
         .we_in   (bank_write[0]),
         .addr_in (bank_read[0] ? read_address : head_address),
         .wd_in   (head_data),
@@ -222,7 +226,8 @@ module deinterleaver #(
 
     sram_256x64 u_bank1 (
         .clk     (clk),
-        .ce_in   (bank_read[1] | bank_write[1]),
+        .scan_en (scan_en),
+        .ce_in   (bank_ce[1]),
         .we_in   (bank_write[1]),
         .addr_in (bank_read[1] ? read_address : head_address),
         .wd_in   (head_data),
@@ -231,7 +236,8 @@ module deinterleaver #(
 
     sram_256x64 u_bank2 (
         .clk     (clk),
-        .ce_in   (bank_read[2] | bank_write[2]),
+        .scan_en (scan_en),
+        .ce_in   (bank_ce[2]),
         .we_in   (bank_write[2]),
         .addr_in (bank_read[2] ? read_address : head_address),
         .wd_in   (head_data),
@@ -240,7 +246,8 @@ module deinterleaver #(
 
     sram_256x64 u_bank3 (
         .clk     (clk),
-        .ce_in   (bank_read[3] | bank_write[3]),
+        .scan_en (scan_en),
+        .ce_in   (bank_ce[3]),
         .we_in   (bank_write[3]),
         .addr_in (bank_read[3] ? read_address : head_address),
         .wd_in   (head_data),
@@ -249,7 +256,8 @@ module deinterleaver #(
 
     sram_256x64 u_bank4 (
         .clk     (clk),
-        .ce_in   (bank_read[4] | bank_write[4]),
+        .scan_en (scan_en),
+        .ce_in   (bank_ce[4]),
         .we_in   (bank_write[4]),
         .addr_in (bank_read[4] ? read_address : head_address),
         .wd_in   (head_data),
@@ -258,7 +266,8 @@ module deinterleaver #(
 
     sram_256x64 u_bank5 (
         .clk     (clk),
-        .ce_in   (bank_read[5] | bank_write[5]),
+        .scan_en (scan_en),
+        .ce_in   (bank_ce[5]),
         .we_in   (bank_write[5]),
         .addr_in (bank_read[5] ? read_address : head_address),
         .wd_in   (head_data),
@@ -267,7 +276,8 @@ module deinterleaver #(
 
     sram_256x64 u_bank6 (
         .clk     (clk),
-        .ce_in   (bank_read[6] | bank_write[6]),
+        .scan_en (scan_en),
+        .ce_in   (bank_ce[6]),
         .we_in   (bank_write[6]),
         .addr_in (bank_read[6] ? read_address : head_address),
         .wd_in   (head_data),
@@ -276,7 +286,8 @@ module deinterleaver #(
 
     sram_256x64 u_bank7 (
         .clk     (clk),
-        .ce_in   (bank_read[7] | bank_write[7]),
+        .scan_en (scan_en),
+        .ce_in   (bank_ce[7]),
         .we_in   (bank_write[7]),
         .addr_in (bank_read[7] ? read_address : head_address),
         .wd_in   (head_data),

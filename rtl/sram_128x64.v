@@ -1,6 +1,9 @@
 // Wrapper of the 128x64 survivor macro.
+// Its clock is gated by the chip enable, which also stays on the macro's own pin, so that the macro's
+// clock pin is charged only in the cycles in which it is read or written.
 module sram_128x64 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        ce_in,
     input  wire        we_in,
     input  wire [6:0]  addr_in,
@@ -8,8 +11,17 @@ module sram_128x64 (
     output wire [63:0] rd_out
 );
 
+    wire macro_clk;
+
+    sram_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (ce_in),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram7_128x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce_in),
         .we_in   (we_in),
         .addr_in (addr_in),

@@ -134,9 +134,14 @@ module viterbi (
     wire read0 = read_active & ~trace_bank;
     wire read1 = read_active & trace_bank;
 
+    // The chip enables also gate the macros' clocks.
+    wire survivor0_ce = write0 | read0;
+    wire survivor1_ce = write1 | read1;
+
     sram_128x64 u_surv0 (
         .clk     (clk),
-        .ce_in   (write0 | read0),
+        .scan_en (scan_en),
+        .ce_in   (survivor0_ce),
         .we_in   (write0),
         .addr_in (write0 ? dec_index : read_address),
         .wd_in   (decisions),
@@ -145,7 +150,8 @@ module viterbi (
 
     sram_128x64 u_surv1 (
         .clk     (clk),
-        .ce_in   (write1 | read1),
+        .scan_en (scan_en),
+        .ce_in   (survivor1_ce),
         .we_in   (write1),
         .addr_in (write1 ? dec_index : read_address),
         .wd_in   (decisions),
@@ -197,15 +203,24 @@ module viterbi (
     wire        word_clk;
     reg  [63:0] survivor_word;
 
+    wire        word_capture = read_pending;
+
     clock_gate u_word_gate (
         .clk         (clk),
-        .enable      (read_pending),
+        .enable      (word_capture),
         .test_enable (scan_en),
         .gated_clk   (word_clk)
     );
 
     always @(posedge word_clk)
         survivor_word <= trace_bank ? survivor1_data : survivor0_data;
+
+    // With the macro clocks gated, a macro that was not enabled keeps its last word: a survivor word is
+    // taken only in the cycle after the chip enable of the macro that it comes from was high.
+    always @(posedge clk) begin
+        if (!rst && word_capture)
+            assert (trace_bank ? $past(survivor1_ce) : $past(survivor0_ce));
+    end
 
     // TRACEBACK STEPS
     // Step 127 starts from state 0 with the decision flops, then one bit a

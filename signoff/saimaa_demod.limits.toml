@@ -62,3 +62,7 @@ max = 270
 [[goal]]
 figure = "die_area_um2"
 max = 27648.0
+
+[[goal]]
+figure = "power_mw"
+max = 45.0
