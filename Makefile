@@ -1,7 +1,6 @@
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/equiv.mk
-include eco/header.mk
 include checks/drc_coverage.mk
 
 DESIGN := saimaa_demod
@@ -22,8 +21,6 @@ GRADE_INPUTS := flow/$(GRADE).tcl views/base/$(DESIGN).lef
 endif
 FLIGHT := build/$(DESIGN)_flight
 FAST := build/$(DESIGN)_fast
-HEADER_ECO := build/$(DESIGN)_header_eco
-FLIGHT_HEADER_ECO := build/$(DESIGN)_flight_header_eco
 OUT_SUFFIX := $(if $(SDC_PREFIX),_$(GRADE))
 THREADS ?= 8
 KLAYOUT ?= klayout
@@ -135,20 +132,12 @@ $(BUILD)/views.sum: $(BUILD)/5_final.odb FORCE
 	$(call stamp,views,$< $(BUILD)/5_final.spef $(VIEW_INPUTS),$(LAYOUT_VERSION))
 $(BUILD)/flight_views.sum: $(FLIGHT)/5_final.odb FORCE
 	$(call stamp,flight_views,$< $(FLIGHT)/5_final.spef $(VIEW_INPUTS),$(LAYOUT_VERSION))
-$(BUILD)/header_views.sum: $(HEADER_ECO)/5_final.odb FORCE
-	$(call stamp,header_views,$< $(HEADER_ECO)/5_final.spef $(VIEW_INPUTS),$(LAYOUT_VERSION))
-$(BUILD)/flight_header_views.sum: $(FLIGHT_HEADER_ECO)/5_final.odb FORCE
-	$(call stamp,flight_header_views,$< $(FLIGHT_HEADER_ECO)/5_final.spef $(VIEW_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/$(DESIGN).gds
 	$(call write_views,$(BUILD),$(GRADE))
 $(FLIGHT)/views/$(DESIGN).lef: $(BUILD)/flight_views.sum $(FLIGHT)/$(DESIGN).gds
 	$(call write_views,$(FLIGHT),flight)
-$(HEADER_ECO)/views/$(DESIGN).lef: $(BUILD)/header_views.sum $(HEADER_ECO)/$(DESIGN).gds
-	$(call write_views,$(HEADER_ECO),header_eco)
-$(FLIGHT_HEADER_ECO)/views/$(DESIGN).lef: $(BUILD)/flight_header_views.sum $(FLIGHT_HEADER_ECO)/$(DESIGN).gds
-	$(call write_views,$(FLIGHT_HEADER_ECO),flight_header_eco)
-.PHONY: own-views base-views flight-views fast-views header-views flight-header-views update-views
+.PHONY: own-views base-views flight-views fast-views update-views
 own-views: $(BUILD)/views/$(DESIGN).lef
 base-views:
 	$(MAKE) --no-print-directory GRADE=base own-views
@@ -156,9 +145,7 @@ fast-views:
 	$(MAKE) --no-print-directory GRADE=fast own-views
 ifeq ($(GRADE),base)
 flight-views: $(FLIGHT)/views/$(DESIGN).lef
-header-views: $(HEADER_ECO)/views/$(DESIGN).lef
-flight-header-views: $(FLIGHT_HEADER_ECO)/views/$(DESIGN).lef
-views: base-views flight-views fast-views header-views flight-header-views
+views: base-views flight-views fast-views
 else
 views: own-views
 endif
@@ -169,19 +156,19 @@ endif
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
 update-views: views
-	@mkdir -p views/base views/flight views/fast views/header_eco views/flight_header_eco
+	@mkdir -p views/base views/flight views/fast
 	cp $(addprefix build/$(DESIGN)/views/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix $(FLIGHT)/views/,$(COMMITTED_VIEWS)) views/flight/
 	cp $(addprefix $(FAST)/views/,$(COMMITTED_VIEWS)) views/fast/
-	cp $(addprefix $(HEADER_ECO)/views/,$(COMMITTED_VIEWS)) views/header_eco/
-	cp $(addprefix $(FLIGHT_HEADER_ECO)/views/,$(COMMITTED_VIEWS)) views/flight_header_eco/
 
 # PATH CLASSES
-# The worst setup path of each class of the plan on the routed layout, at SS: $(BUILD)/5_final.classes.rpt.
+# The worst setup path of each class of the plan on the routed layout, at SS: $(BUILD)/5_final.classes.rpt,
+# and the worst hold path of the hold classes at FF: $(BUILD)/5_final.hold_classes.rpt.
 # CLASS_SDC=FILE times it against another mode file, into 5_final.classes.NAME.rpt.
 .PHONY: path-classes
 path-classes: $(BUILD)/5_final.odb
 	CLASS_SDC=$(CLASS_SDC) $(call LAYOUT_RUN,flow/path_classes.tcl) > $(BUILD)/path_classes.log 2>&1
+	CLASS_SDC=$(CLASS_SDC) CLASS_CORNER=ff $(call LAYOUT_RUN,flow/path_classes.tcl) > $(BUILD)/path_classes_ff.log 2>&1
 
 # PICTURES
 pictures:
@@ -218,84 +205,24 @@ $(FLIGHT)/$(DESIGN).gds: $(BUILD)/flight_gds.sum
 		-rd top=$(DESIGN) -rd "cell_gds=$(CELL_GDS)" -rd out=$@ -rd "allow_empty=fake.*" > $(FLIGHT)/gds.log 2>&1
 flight-gds: $(FLIGHT)/$(DESIGN).gds
 
-# HEADER CHECK REVISION
-# A metal-only change of both 900 MHz steppings, made on each one's signed-off routed database. The header
-# check is synthesized from the spare groups' gates alone and mapped onto the nearest free spares
-# (eco/header.tcl); the changed nets are routed below M5 with every other net held (eco/route_held.tcl),
-# their routes spliced into the patched layout (eco/splice_routes.py) and the result extracted
-# (eco/header_finish.tcl). The revision's own sources come from eco/header.mk.
-HEADER_CONE := build/header_cone/header_cone.v
-HEADER_SYNTH := $(HEADER)/synth/synth.v
-HEADER_ECO_INPUTS := $(HEADER_CONE) eco/header.tcl eco/route_held.tcl eco/splice_routes.py eco/header_finish.tcl \
-	flow/stream_gds.py $(FLOW_COMMON) $(SDC) constraints/flight.sdc
-.PHONY: header-cone header-synth header-eco flight-header-eco
-
-$(HEADER_CONE): eco/header_cone.v $(HEADER)/sources.txt flow/settings.tcl $(CONE_SYNTH_SCRIPT)
-	@mkdir -p $(@D)
-	$(call CONE_SYNTH_RUN,header_cone,$@,eco/header_cone.v $(HEADER)/rtl/header_check.v) > $(@D)/synth.log 2>&1
-header-cone: $(HEADER_CONE)
-
-# The revision's RTL synthesized as the base's, for the equivalence proof of both revisions.
-$(HEADER)/synth.sum: BUILD := $(HEADER)
-$(HEADER)/synth.sum: $(HEADER)/sources.txt FORCE
-	$(call stamp,synth,$(HEADER_RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
-$(HEADER_SYNTH): $(HEADER)/synth.sum
-	@mkdir -p $(@D)
-	$(call SYNTH_RUN,$(DESIGN),$@,$(@D),$(FLOW_SDC),$(HEADER_RTL)) > $(@D)/synth.log 2>&1
-header-synth: $(HEADER_SYNTH)
-
-# Words: the revision's folder, the stepping's folder, the ECO's mode file.
-define header_revision
-$(1)/eco.sum: $(2)/5_final.odb $(HEADER_CONE) FORCE
-	@mkdir -p $(1)
-	@{ sha256sum $(2)/5_final.odb $(2)/5_final.spef $(3) $(HEADER_ECO_INPUTS); echo "$$(LAYOUT_VERSION)"; } > $(1)/eco.sum.new
-	@if cmp -s $(1)/eco.sum.new $(1)/eco.sum; then rm $(1)/eco.sum.new; else mv $(1)/eco.sum.new $(1)/eco.sum; fi
-
-$(1)/5_final.odb $(1)/5_final.def $(1)/$(DESIGN).gds &: $(1)/eco.sum
-	RESULTS_DIR=$(1) BASE_RESULTS=$(2) CONE_NETLIST=$(HEADER_CONE) ECO_SDC=$(3) \
-		$$(call LAYOUT_RUN,eco/header.tcl) > $(1)/header.log 2>&1
-	RESULTS_DIR=$(1) $$(call LAYOUT_RUN,eco/route_held.tcl) > $(1)/route_held.log 2>&1
-	python3 eco/splice_routes.py --patched $(1)/eco_unrouted.def --routed $(1)/eco_routed_scratch.def \
-		--nets $(1)/eco_nets.txt --kept $(1)/eco_kept.txt --out $(1)/eco_routed.def > $(1)/splice.log
-	RESULTS_DIR=$(1) ECO_SDC=$(3) $$(call LAYOUT_RUN,eco/header_finish.tcl) > $(1)/finish.log 2>&1
-	sed -e 's#<lef-files>.*</lef-files>#$$(foreach lef,$$(STREAM_LEFS),<lef-files>$$(lef)</lef-files>)#' \
-		$$(PLATFORM)/KLayout/asap7.lyt > $(1)/asap7.lyt
-	$$(KLAYOUT) -zz -r flow/stream_gds.py -rd tech=$(1)/asap7.lyt -rd def_file=$(1)/5_final.def \
-		-rd top=$(DESIGN) -rd "cell_gds=$$(CELL_GDS)" -rd out=$(1)/$(DESIGN).gds -rd "allow_empty=fake.*" > $(1)/gds.log 2>&1
-endef
-$(eval $(call header_revision,$(HEADER_ECO),build/$(DESIGN),constraints/flow.sdc))
-$(eval $(call header_revision,$(FLIGHT_HEADER_ECO),$(FLIGHT),constraints/flight.sdc))
-header-eco: $(HEADER_ECO)/$(DESIGN).gds $(HEADER_SYNTH)
-flight-header-eco: $(FLIGHT_HEADER_ECO)/$(DESIGN).gds $(HEADER_SYNTH)
-
 # SIGN-OFF
 # The base, the flight stepping and the 1 GHz grade are judged even when one fails, and any failure fails
 # the target. The views come first, because the rebuilt check compares the committed ones with them.
 # RELEASE=1 applies the sign-off command's release bars, under which no item may stay open.
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS)$(if $(filter 1,$(RELEASE)), --release)
-signoff: views header-synth
+signoff: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); base=$$?; \
 	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml $(SIGNOFF_FLAGS); flight=$$?; \
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS); fast=$$?; \
-	$(SIGNOFF) run signoff/$(DESIGN)_header_eco.toml $(SIGNOFF_FLAGS); header=$$?; \
-	$(SIGNOFF) run signoff/$(DESIGN)_flight_header_eco.toml $(SIGNOFF_FLAGS); flight_header=$$?; \
 	$(MAKE) --no-print-directory GRADE=base checks; own=$$?; \
 	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(FLIGHT); own_flight=$$?; \
 	$(MAKE) --no-print-directory GRADE=fast checks; own_fast=$$?; \
-	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(HEADER_ECO) CHECK_SPARES=--spares-in-use \
-		CHECK_PINS="--pins-as views/base/$(DESIGN).lef"; own_header=$$?; \
-	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(FLIGHT_HEADER_ECO) CHECK_SPARES=--spares-in-use \
-		CHECK_PINS="--pins-as views/flight/$(DESIGN).lef"; own_flight_header=$$?; \
 	$(MAKE) --no-print-directory xprop; xprop=$$?; \
-	for status in $$base $$flight $$fast $$header $$flight_header $$own $$own_flight $$own_fast $$own_header \
-		$$own_flight_header $$xprop; do [ $$status -eq 0 ] || exit 1; done
+	$(MAKE) --no-print-directory capture-assertions; capture=$$?; \
+	for status in $$base $$flight $$fast $$own $$own_flight $$own_fast $$xprop $$capture; do \
+		[ $$status -eq 0 ] || exit 1; done
 flight-signoff: flight-views
 	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml $(SIGNOFF_FLAGS)
-.PHONY: header-signoff flight-header-signoff
-header-signoff: header-views header-synth
-	$(SIGNOFF) run signoff/$(DESIGN)_header_eco.toml $(SIGNOFF_FLAGS)
-flight-header-signoff: flight-header-views header-synth
-	$(SIGNOFF) run signoff/$(DESIGN)_flight_header_eco.toml $(SIGNOFF_FLAGS)
 # One grade alone: make grade-signoff GRADE=fast.
 grade-signoff: own-views
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
@@ -320,6 +247,10 @@ check-grade:
 		--limits signoff/$(DESIGN)_fast.limits.toml
 xprop:
 	checks/xprop.sh --work build/checks/xprop
+# Each capture of SRAM read data, moved one cycle later, must fail its assertion.
+.PHONY: capture-assertions
+capture-assertions:
+	checks/capture_assertions.sh --work build/checks/capture
 
 # FINISHED-LAYOUT CHECKS
 # The targets that the sign-off command does not measure, on a finished layout with its grade's
@@ -356,7 +287,7 @@ CI_LOGS := build/ci
 SIGNOFF_JOBS ?= 8
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_ITEMS := ci-signoff ci-model place equiv ci-early check-floorplan check-grade fast-place fast-equiv \
-	fast-early header-bench xprop check-selftest
+	fast-early xprop capture-assertions check-selftest
 CI_AFTER_PLACE := equiv ci-early check-floorplan
 CI_AFTER_FAST_PLACE := fast-equiv fast-early
 
@@ -364,10 +295,6 @@ ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_checks
 ci-model:
 	python3 model/test_model.py
-# The header check revision's patched sources, its model's tests and its bench with the new cases.
-.PHONY: header-bench
-header-bench: header-model
-	$(SIGNOFF) run signoff/$(DESIGN)_header_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_header
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/2_place.def --out build/signoff/ci_early$(OUT_SUFFIX)
 .PHONY: fast-place fast-equiv fast-early
