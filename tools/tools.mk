@@ -9,8 +9,3 @@ SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
 LAYOUT_TOOL ?= laypnr
 LAYOUT_RUN = $(LAYOUT_TOOL) -exit $(1)
 LAYOUT_VERSION = $(shell $(LAYOUT_TOOL) --version)
-
-# SPARE-CELL CONE
-# Words: top, netlist, sources. Only the spare groups' gates are used.
-CONE_SYNTH_SCRIPT := tools/cone_synth.tcl
-CONE_SYNTH_RUN = $(SYNTH_TOOL) $(CONE_SYNTH_SCRIPT) $(1) $(2) $(3)
