@@ -239,6 +239,60 @@ def check_pin_channels(report, design, library, boxes):
     report.item("pin channel", not blocked, text)
 
 
+# SRAM CLOCK GATES
+# Each SRAM's clock gate drives its clock pin, through the pin buffer once the tree is built, and stands
+# within GATE_REACH of that pin. The far corner of a bank's pin edge lies about 60 um from the nearest
+# register clock pin that the tree may hang the gate beside.
+GATE_REACH = 90.0
+GATE_MASTER = "ICGx4_*"
+
+
+def pin_centre(component, macro, pin_name, units):
+    shapes = macro.pins[pin_name].shapes
+    x = sum((x0 + x1) / 2 for _, x0, _, x1, _ in shapes) / len(shapes)
+    y = sum((y0 + y1) / 2 for _, _, y0, _, y1 in shapes) / len(shapes)
+    if component.orient in ("FN", "S"):
+        x = macro.width - x
+    if component.orient in ("FS", "S"):
+        y = macro.height - y
+    return component.x + x * units, component.y + y * units
+
+
+def check_macro_gates(report, design, library, boxes):
+    netlist = design_files.netlist_from_def(design, library)
+    problems = []
+    distances = []
+    for component, macro, _ in boxes:
+        net = netlist.pins.get((component.name, "clk"))
+        gate = None
+        for _ in range(4):
+            drivers = netlist.drivers.get(net, []) if net is not None else []
+            if len(drivers) != 1:
+                break
+            driver = drivers[0][0]
+            master = netlist.masters[driver]
+            if fnmatch.fnmatchcase(master, GATE_MASTER):
+                gate = design.components[driver]
+                break
+            if not master.startswith("BUF"):
+                break
+            net = netlist.pins.get((driver, "A"))
+        if gate is None:
+            problems.append(f"{component.name}/clk has no {GATE_MASTER} gate")
+            continue
+        pin_x, pin_y = pin_centre(component, macro, "clk", design.units)
+        distance = (abs(gate.x - pin_x) + abs(gate.y - pin_y)) / design.units
+        distances.append(distance)
+        if distance > GATE_REACH:
+            problems.append(f"{gate.name} {distance:.1f} um from {component.name}/clk")
+    text = f"{len(distances)} of {len(boxes)} SRAM clock pins behind a gate"
+    if distances:
+        text += f", farthest {max(distances):.1f} um against {GATE_REACH:g}"
+    if problems:
+        text += ": " + ", ".join(problems[:3])
+    report.item("SRAM gates", not problems, text)
+
+
 # PINS
 def side_of(design, port):
     (x, y), _ = port.placed
@@ -488,6 +542,8 @@ def main():
             check_spares(report, design, library, values, boxes, required=not args.no_scan, used=args.spares_in_use)
         else:
             report.item("spare cells", False, "spare settings missing")
+    if boxes and stage != "floorplan":
+        check_macro_gates(report, design, library, boxes)
     check_pin_sides(report, design)
     check_layers(report, design, stage)
     check_scan(report, design, library, required=not args.no_scan, spare_prefix=spare_prefix)

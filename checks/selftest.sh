@@ -97,6 +97,11 @@ edit $floorplan 's/^\(- u_deinterleaver.u_bank1.u_macro fakeram_256x64 + FIXED\)
     "$work/channel.def"
 expect "floorplan pin channel" FAIL "u_deinterleaver.u_bank0.u_macro (east: u_deinterleaver.u_bank1.u_macro)" \
     checks/floorplan.py --def "$work/channel.def" $cells $macros $settings
+# Bank 0's clock gate moved to the die's east edge, 129 um from its SRAM's clock pin.
+edit $floorplan 's/^\(- u_deinterleaver.u_bank0.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED\) ( 56708 101790 )/\1 ( 130000 50000 )/' \
+    "$work/far_gate.def"
+expect "floorplan SRAM gate far away" FAIL "u_deinterleaver.u_bank0.u_clock_gate.u_icg 129.0 um from u_deinterleaver.u_bank0.u_macro/clk" \
+    checks/floorplan.py --def "$work/far_gate.def" $cells $macros $settings
 # A hold buffer placed 1.7 um below bank 0.
 edit $floorplan 's/^\(- hold1 .*\) ( [0-9]* [0-9]* ) N ;$/\1 ( 46008 58320 ) N ;/' "$work/halo.def"
 expect "floorplan cell in halo" FAIL "hold1 near u_deinterleaver.u_bank0.u_macro" \

@@ -5,80 +5,134 @@ open_stage 2_place $corner_names
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM CLOCK PINS
-# The tree builder would put the 14 SRAMs on a macro tree of their own, clocked well before the flops
-# that capture their data. Their clock pins leave the net now and join the register tree below.
+# SRAM CLOCK GATES
+# Each SRAM's clock comes through a clock gate of its own, enabled by the SRAM's chip enable. The tree
+# builder would put the 14 gates and SRAMs on a tree of their own, clocked well before the flops that
+# capture the SRAMs' data. Each gate's clock pin therefore leaves the clock net now, and so does the SRAM's
+# clock pin, and both join the register tree below.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set clock_pin [$inst findITerm clk]
-    set net [$clock_pin getNet]
-    set flops {}
-    foreach iterm [$net getITerms] {
-        set other [$iterm getInst]
-        if {[string match SDFH* [[$other getMaster] getName]]} { lappend flops $other }
+    set gated [$clock_pin getNet]
+    set gate_output [$gated getFirstOutput]
+    if {$gate_output eq "NULL" || ![string match $clock_macro_gate [[[$gate_output getInst] getMaster] getName]]} {
+        error "[$inst getName]/clk is not driven by a $clock_macro_gate"
     }
-    lappend macro_clocks [list $inst $net $flops]
+    set gate [$gate_output getInst]
+    set root [[$gate findITerm CLK] getNet]
+    lappend macro_clocks [list $inst $gate $gated]
+    [$gate findITerm CLK] disconnect
     $clock_pin disconnect
 }
 
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -balance_levels
 
-# Each SRAM gets two buffers of its own. The first is a sibling of the leaf buffer of the nearest flop
-# that shared its clock before the tree and stands beside it, so the SRAM arrives close to the flops and
-# the shared net gains only a small pin. The second stands at the clock pin, which lies at the far end
-# of a bank's pin edge, and drives its 25 fF within the clock transition limit.
-lassign $clock_macro_buffers feed_master pin_master
-set feed_master [[ord::get_db] findMaster $feed_master]
-set pin_master [[ord::get_db] findMaster $pin_master]
+# TAPS
+# The register tree's clock pins that an SRAM gate may join: those of flops and of register groups' gates
+# on nets fed from the root through tree buffers alone.
+proc on_register_tree {net root} {
+    for {set level 0} {$level < 32} {incr level} {
+        if {$net eq $root} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set taps {}
+set flop_arrivals {}
+foreach net [$block getNets] {
+    if {$net eq $root || [$net getSigType] ne "CLOCK" || ![on_register_tree $net $root]} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match SDFH* $master] && !([string match ICG* $master] && $master ne $clock_macro_gate)} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {[string match SDFH* $master]} { lappend flop_arrivals $arrival }
+        lassign [$inst getLocation] x y
+        lappend taps [list $net $x $y $arrival]
+    }
+}
+puts [format "%d taps on the register tree, flops at %.1f ps on average" [llength $taps] \
+    [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]]
+
+# Each SRAM's gate joins the register tree beside one of those clock pins, so the SRAM is clocked as a
+# register group's gate is, with the gate, its wire to the SRAM and the pin buffer after it. Of the free
+# taps within clock_macro_reach of the nearest to the SRAM's pin, the one that gives the earliest SRAM
+# clock is taken, estimated from the arrival at the tap, clock_macro_stages for the gate and pin buffer
+# and clock_macro_wire_delay a um to the pin, because the tree's leaves differ by about 40 ps. A tree net
+# takes two gates at most, or its transition passes the limit, and the SRAM whose best tap is latest
+# chooses first. The strong buffer at the SRAM's clock pin, which lies at
+# the far end of a bank's pin edge, drives its 25 fF within the clock transition limit.
+set pin_master [[ord::get_db] findMaster $clock_macro_pin_buffer]
 set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
+set reach [expr {round($clock_macro_reach * $dbu)}]
+proc tap_estimate {tap pin_x pin_y} {
+    lassign $tap net x y arrival
+    return [expr {$arrival + $::clock_macro_stages + $::clock_macro_wire_delay * (abs($x - $pin_x) + abs($y - $pin_y)) / $::dbu}]
+}
+set waiting {}
 foreach entry $macro_clocks {
-    lassign $entry inst net flops
+    lassign $entry inst gate gated
     set clock_pin [$inst findITerm clk]
     set box [$inst getBBox]
     set pin_box [$clock_pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set pin_x [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? $pin_x + $offset : $pin_x - $offset}]
-    set best ""
-    set best_distance 1e30
-    foreach flop $flops {
-        lassign [$flop getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $flop
-            set best_distance $distance
+    lappend waiting [list $inst $gate $gated $pin_x $pin_y]
+}
+set gates_on [dict create]
+while {[llength $waiting] > 0} {
+    set latest ""
+    foreach entry $waiting {
+        lassign $entry inst gate gated pin_x pin_y
+        set free {}
+        foreach tap $taps {
+            set net [lindex $tap 0]
+            if {[dict exists $gates_on $net] && [dict get $gates_on $net] >= $clock_macro_gates_per_net} continue
+            lassign $tap net x y
+            lappend free [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $tap]
         }
-    }
-    set feed $net
-    lassign [list $pin_x $pin_y] feed_x feed_y
-    if {$best ne ""} {
-        set leaf [[$best findITerm CLK] getNet]
-        set driver [$leaf getFirstOutput]
-        set input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
-        if {$input ne "NULL"} {
-            set feed [$input getNet]
-            lassign [[$driver getInst] getLocation] feed_x feed_y
-        } else {
-            set feed $leaf
+        set free [lsort -integer -index 0 $free]
+        set best ""
+        foreach candidate $free {
+            lassign $candidate distance tap
+            if {$distance > [lindex $free 0 0] + $reach} break
+            set cost [tap_estimate $tap $pin_x $pin_y]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap] }
         }
+        if {$best eq ""} { error "no tap left for [$inst getName]" }
+        if {$latest eq "" || [lindex $best 0] > [lindex $latest 0]} { set latest [list {*}$best $entry] }
     }
+    lassign $latest cost tap entry
+    set waiting [lsearch -all -inline -not -exact $waiting $entry]
+    lassign $entry inst gate gated pin_x pin_y
+    lassign $tap feed feed_x feed_y arrival
+    dict incr gates_on $feed
+
     set name [$inst getName]
-    set first [odb::dbInst_create $block $feed_master "${name}_clock_feed"]
-    $first setLocation $feed_x $feed_y
-    $first setPlacementStatus PLACED
-    [$first findITerm A] connect $feed
-    set middle [odb::dbNet_create $block "${name}_clock_feed_net"]
-    [$first findITerm Y] connect $middle
-    set second [odb::dbInst_create $block $pin_master "${name}_clock_buffer"]
-    $second setLocation $pin_x $pin_y
-    $second setPlacementStatus PLACED
-    [$second findITerm A] connect $middle
+    $gate setLocation $feed_x $feed_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $feed
+    set buffer [odb::dbInst_create $block $pin_master "${name}_clock_buffer"]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
+    $gated setSigType CLOCK
     set output [odb::dbNet_create $block "${name}_clock_net"]
-    [$second findITerm Y] connect $output
-    $clock_pin connect $output
-    puts "$name/clk from [$feed getName]"
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    [$inst findITerm clk] connect $output
+    puts [format "%s/clk through %s from %s, tap at %.1f ps, estimate %.1f ps" $name [$gate getName] \
+        [$feed getName] $arrival [tap_estimate $tap $pin_x $pin_y]]
 }
 global_connect
 

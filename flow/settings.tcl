@@ -90,7 +90,12 @@ set spare_tie TIELOx1_ASAP7_75t_L
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_macro_buffers {BUFx4_ASAP7_75t_L BUFx16f_ASAP7_75t_L}   ;# feed, then the 25 fF SRAM clock pin
+set clock_macro_gate ICGx4_ASAP7_75t_L          ;# the SRAM clock gates' cell, as the RTL instantiates it
+set clock_macro_pin_buffer BUFx16f_ASAP7_75t_L  ;# drives the 25 fF SRAM clock pin
+set clock_macro_stages 75.0      ;# ps, SRAM gate and pin buffer
+set clock_macro_wire_delay 0.3   ;# ps a um from the SRAM gate to the SRAM's pin
+set clock_macro_reach 25.0       ;# um past the nearest tap to the SRAM's pin
+set clock_macro_gates_per_net 2
 set hold_margin 10              ;# ps over the 5 ps hold uncertainty
 set port_hold_margin 15         ;# ps more on paths from input ports
 set setup_margin 0

@@ -7,10 +7,14 @@ internal power, which the kit's Liberty gives on every clock edge whatever the c
 leakage and switching, and the per-macro figures that the analysis adds. The rest is the logic: clock
 tree, registers, combinational cells and their leakage.
 
+Each SRAM's clock duty is read from the workload's activity (activity/activity.tcl): the toggle rate
+of its clock gate's output over that of the gate's clock input. Without clock gates it is 100%.
+
     python3 runs/power_split.py build/signoff/saimaa_demod signoff/saimaa_demod.limits.toml
 """
 import csv
 import json
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -58,8 +62,46 @@ def main():
     ]
     for label, value, note in rows:
         print(f"{label:42} {value:7.2f} mW  {note}".rstrip())
+
+    duties = clock_duties(folder / "activity" / "activity.tcl", macros)
+    print()
+    print(f"{'SRAM class':16} {'macros':>6} {'clock duty':>11} {'clock-pin power':>16}")
+    for master in sorted({entry[0] for entry in macros.values()}):
+        names = [name for name, entry in macros.items() if entry[0] == master]
+        duty = sum(duties[name] for name in names) / len(names)
+        power = sum(macros[name][1] for name in names)
+        print(f"{master:16} {len(names):6d} {100 * duty:10.1f}% {power:13.2f} mW")
     if abs(sram - figures["macro_power_mw"]) > 0.05:
         sys.exit(f"the SRAMs' parts add to {sram:.2f} mW, not the run's {figures['macro_power_mw']:.2f}")
+
+
+# ::so::activity(NAME) {rate density}; a macro's gate is named after its wrapper
+ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+
+
+def clock_duties(path, macros):
+    rates = {}
+    wanted = {}
+    for name in macros:
+        wrapper = name.rsplit(".", 1)[0]
+        wanted[f"{wrapper}.u_clock_gate.u_icg.CLK"] = (name, "in")
+        wanted[f"{wrapper}.u_clock_gate.u_icg.GCLK"] = (name, "out")
+    with open(path) as handle:
+        for line in handle:
+            match = ACTIVITY.match(line.strip())
+            if match and match.group(1).replace("\\", "") in wanted:
+                name, side = wanted[match.group(1).replace("\\", "")]
+                rates.setdefault(name, {})[side] = float(match.group(2))
+    duties = {}
+    for name in macros:
+        entry = rates.get(name, {})
+        if not entry:
+            duties[name] = 1.0
+        elif set(entry) != {"in", "out"} or entry["in"] <= 0:
+            sys.exit(f"{path}: the clock gate of {name} lacks the activity of its input or output")
+        else:
+            duties[name] = entry["out"] / entry["in"]
+    return duties
 
 
 if __name__ == "__main__":

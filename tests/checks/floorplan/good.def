@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 135000 108000 ) ;
 ROW ROW_0 asap7sc7p5t 2700 2700 N DO 2400 BY 1 STEP 54 0 ;
 ROW ROW_379 asap7sc7p5t 2700 105030 N DO 2400 BY 1 STEP 54 0 ;
-COMPONENTS 55 ;
+COMPONENTS 69 ;
 - u_deinterleaver.u_bank0.u_macro fakeram_256x64 + FIXED ( 36000 60000 ) FN ;
 - u_deinterleaver.u_bank1.u_macro fakeram_256x64 + FIXED ( 62720 60000 ) N ;
 - u_deinterleaver.u_bank2.u_macro fakeram_256x64 + FIXED ( 85440 60000 ) FN ;
@@ -62,6 +62,20 @@ COMPONENTS 55 ;
 - spare_0_0_xor2 XOR2x1_ASAP7_75t_L + PLACED ( 64980 2700 ) N ;
 - spare_0_0_buf BUFx4_ASAP7_75t_L + PLACED ( 65682 2700 ) N ;
 - spare_0_0_tie TIELOx1_ASAP7_75t_L + PLACED ( 66114 2700 ) N ;
+- u_deinterleaver.u_bank0.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 56708 101790 ) N ;
+- u_deinterleaver.u_bank1.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 57732 101790 ) N ;
+- u_deinterleaver.u_bank2.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 106148 101790 ) N ;
+- u_deinterleaver.u_bank3.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 107172 101790 ) N ;
+- u_deinterleaver.u_bank4.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 56708 6210 ) N ;
+- u_deinterleaver.u_bank5.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 57732 6210 ) N ;
+- u_deinterleaver.u_bank6.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 106148 6210 ) N ;
+- u_deinterleaver.u_bank7.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 107172 6210 ) N ;
+- u_viterbi.u_surv0.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 7012 81270 ) N ;
+- u_viterbi.u_surv1.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 7012 51300 ) N ;
+- u_corner_turn.u_ram_a0.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 7018 9990 ) N ;
+- u_corner_turn.u_ram_a1.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 7018 16740 ) N ;
+- u_corner_turn.u_ram_b0.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 7018 23760 ) N ;
+- u_corner_turn.u_ram_b1.u_clock_gate.u_icg ICGx4_ASAP7_75t_L + PLACED ( 7018 93960 ) N ;
 END COMPONENTS
 PINS 42 ;
 - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
@@ -153,7 +167,7 @@ SPECIALNETS 2 ;
 - VDD ( * VDD ) + USE POWER + ROUTED M9 1600 + SHAPE STRIPE ( 0 30000 ) ( 135000 * ) ;
 - VSS ( * VSS ) + USE GROUND + ROUTED M9 1600 + SHAPE STRIPE ( 0 40000 ) ( 135000 * ) ;
 END SPECIALNETS
-NETS 45 ;
+NETS 59 ;
 - core_clk ( PIN core_clk ) ( clkbuf_core A ) ;
 - clk_core_leaf ( clkbuf_core Y ) ( u_hop_control.u_cfg_gate.u_icg CLK ) ( u_egress.out_data_q\[0\] CLK ) ( u_egress.out_data_q\[1\] CLK ) ( u_viterbi.u_acs_array.metric_q\[2\] CLK ) ( u_viterbi.u_acs_array.metric_q\[3\] CLK ) ( u_viterbi.u_acs_array.metric_q\[4\] CLK ) ( u_viterbi.u_acs_array.metric_q\[5\] CLK ) ( u_viterbi.u_acs_array.metric_q\[6\] CLK ) ( u_viterbi.u_acs_array.metric_q\[7\] CLK ) ( u_viterbi.u_acs_array.metric_q\[8\] CLK ) ( u_viterbi.u_acs_array.metric_q\[9\] CLK ) ( u_viterbi.u_acs_array.metric_q\[10\] CLK ) ( u_viterbi.u_acs_array.metric_q\[11\] CLK ) ( u_viterbi.u_acs_array.metric_q\[12\] CLK ) ( u_viterbi.u_acs_array.metric_q\[13\] CLK ) ( u_viterbi.u_acs_array.metric_q\[14\] CLK ) ;
 - cfg_enable ( tie_enable L ) ( u_hop_control.u_cfg_gate.u_icg ENA ) ;
@@ -199,5 +213,19 @@ NETS 45 ;
 - c15_q0 ( u_ingress_fifo.u_rptr_sync.meta_q\[0\] QN ) ( u_ingress_fifo.u_rptr_sync.sync_q\[0\] SI ) ;
 - scan_out[15] ( u_ingress_fifo.u_rptr_sync.sync_q\[0\] QN ) ( PIN scan_out[15] ) ;
 - spare_0_0_tie ( spare_0_0_tie L ) ( spare_0_0_flop CLK ) ( spare_0_0_flop D ) ( spare_0_0_flop SE ) ( spare_0_0_flop SI ) ( spare_0_0_nand2 A ) ( spare_0_0_nand2 B ) ( spare_0_0_nand3 A ) ( spare_0_0_nand3 B ) ( spare_0_0_nand3 C ) ( spare_0_0_nor2 A ) ( spare_0_0_nor2 B ) ( spare_0_0_nor3 A ) ( spare_0_0_nor3 B ) ( spare_0_0_nor3 C ) ( spare_0_0_inv0 A ) ( spare_0_0_inv1 A ) ( spare_0_0_aoi21 A1 ) ( spare_0_0_aoi21 A2 ) ( spare_0_0_aoi21 B ) ( spare_0_0_oai21 A1 ) ( spare_0_0_oai21 A2 ) ( spare_0_0_oai21 B ) ( spare_0_0_xor2 A ) ( spare_0_0_xor2 B ) ( spare_0_0_buf A ) ;
+- u_deinterleaver.u_bank0_clock ( u_deinterleaver.u_bank0.u_clock_gate.u_icg GCLK ) ( u_deinterleaver.u_bank0.u_macro clk ) ;
+- u_deinterleaver.u_bank1_clock ( u_deinterleaver.u_bank1.u_clock_gate.u_icg GCLK ) ( u_deinterleaver.u_bank1.u_macro clk ) ;
+- u_deinterleaver.u_bank2_clock ( u_deinterleaver.u_bank2.u_clock_gate.u_icg GCLK ) ( u_deinterleaver.u_bank2.u_macro clk ) ;
+- u_deinterleaver.u_bank3_clock ( u_deinterleaver.u_bank3.u_clock_gate.u_icg GCLK ) ( u_deinterleaver.u_bank3.u_macro clk ) ;
+- u_deinterleaver.u_bank4_clock ( u_deinterleaver.u_bank4.u_clock_gate.u_icg GCLK ) ( u_deinterleaver.u_bank4.u_macro clk ) ;
+- u_deinterleaver.u_bank5_clock ( u_deinterleaver.u_bank5.u_clock_gate.u_icg GCLK ) ( u_deinterleaver.u_bank5.u_macro clk ) ;
+- u_deinterleaver.u_bank6_clock ( u_deinterleaver.u_bank6.u_clock_gate.u_icg GCLK ) ( u_deinterleaver.u_bank6.u_macro clk ) ;
+- u_deinterleaver.u_bank7_clock ( u_deinterleaver.u_bank7.u_clock_gate.u_icg GCLK ) ( u_deinterleaver.u_bank7.u_macro clk ) ;
+- u_viterbi.u_surv0_clock ( u_viterbi.u_surv0.u_clock_gate.u_icg GCLK ) ( u_viterbi.u_surv0.u_macro clk ) ;
+- u_viterbi.u_surv1_clock ( u_viterbi.u_surv1.u_clock_gate.u_icg GCLK ) ( u_viterbi.u_surv1.u_macro clk ) ;
+- u_corner_turn.u_ram_a0_clock ( u_corner_turn.u_ram_a0.u_clock_gate.u_icg GCLK ) ( u_corner_turn.u_ram_a0.u_macro clk ) ;
+- u_corner_turn.u_ram_a1_clock ( u_corner_turn.u_ram_a1.u_clock_gate.u_icg GCLK ) ( u_corner_turn.u_ram_a1.u_macro clk ) ;
+- u_corner_turn.u_ram_b0_clock ( u_corner_turn.u_ram_b0.u_clock_gate.u_icg GCLK ) ( u_corner_turn.u_ram_b0.u_macro clk ) ;
+- u_corner_turn.u_ram_b1_clock ( u_corner_turn.u_ram_b1.u_clock_gate.u_icg GCLK ) ( u_corner_turn.u_ram_b1.u_macro clk ) ;
 END NETS
 END DESIGN
