@@ -17,7 +17,7 @@ else
 BUILD := build/$(DESIGN)_$(GRADE)
 CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 SDC_PREFIX := $(GRADE)_
-GRADE_INPUTS := flow/$(GRADE).tcl views/base/$(DESIGN).lef
+GRADE_INPUTS := flow/$(GRADE).tcl
 endif
 FLIGHT := build/$(DESIGN)_flight
 FAST := build/$(DESIGN)_fast
@@ -54,7 +54,7 @@ endef
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call stamp,floorplan,$< flow/floorplan.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,floorplan,$< flow/floorplan.tcl flow/pins.lef $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/place.sum: $(BUILD)/1_floorplan.odb FORCE
 	$(call stamp,place,$< flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/cts.sum: $(BUILD)/2_place.odb FORCE

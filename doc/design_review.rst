@@ -8,8 +8,10 @@ run that covers it. R11 was found later, while the interface was written, and
 was reviewed the same way. R12 and R13 come from a second reading of the plan
 against the requirements after the RTL was written, and each was run on the
 RTL of that time, where both failed. R14 to R18 come from the review of the
-plan for release 1.2 (spare cells and the header check revision). Three more cases from that reading were
-already handled; they are listed after the table.
+plan for release 1.2 (spare cells and the header check revision), and R19 to
+R22 from the review of the plan for release 2.0 (SRAM clock gating and the
+header check in the RTL). Three more cases from the reading for release 1.2
+were already handled; they are listed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -155,9 +157,9 @@ already handled; they are listed after the table.
      - The check applies only inside an open hop, where the likely cause is
        an upset header bit on a data word, and such a word is taken as data.
        Outside an open hop nothing changes.
-     - new case ``header_between`` of the header check revision's bench
-       (hop headers with reserved bits set between hops open their hops and
-       decode); run r10
+     - case ``header_between`` (hop headers with reserved bits set between
+       hops open their hops and decode), in the bench since release 2.0;
+       run r10
    * - R15
      - With 300 words of a sub-band 2 hop taken, a sub-band 5 header with a
        reserved bit upset was to be dropped without a cut, so 212 of sub-band
@@ -168,11 +170,11 @@ already handled; they are listed after the table.
        513 words), by taking the word as data, which keeps the hop aligned.
        A genuine cutting header with a reserved bit upset is the stated cost
        (header check note, "What the rule leaves uncovered").
-     - new case ``header_inside`` (data words with the header bit set, of
+     - case ``header_inside`` (data words with the header bit set, of
        every type 0 to 15, decode to the sent bits and are not counted; a
        configuration word and a status request with reserved bits at 0
-       inside a hop still act); it fails on the unrevised RTL and netlist,
-       run r10
+       inside a hop still act), in the bench since release 2.0; it failed on
+       the RTL and netlist of release 1.2, run r10
    * - R16
      - Tied spare flops, about 25 to 50, would fail the project's scan check
        on every level, because it fails on any register on no chain.
@@ -200,8 +202,61 @@ already handled; they are listed after the table.
      - medium
      - The flight revision's modes read ``constraints/flight.sdc`` over each
        base mode file, as the flight stepping does.
-     - ``signoff/saimaa_demod_flight_header_eco.toml``; its sign-off runs
-       time hold with 10 ps of uncertainty
+     - ``signoff/saimaa_demod_flight_header_eco.toml`` of release 1.2.1
+       (tag v1.2.1); its sign-off runs timed hold with 10 ps of uncertainty
+   * - R19
+     - The register groups' gate cell (ICGx1) gives a 268 ps edge into the
+       23 fF of a macro's clock pin at SS, against the 80 ps clock
+       transition limit, and repair may not size clock gates. A buffer after
+       it, in series with release 1.2.1's feed and pin buffers, would put the
+       macros, already the latest sinks at 325.6 ps, at about 370 to 385 ps,
+       and the worst SRAM-input hold end (+2.3 ps) at about -23 ps.
+     - high
+     - Each SRAM wrapper has a gate of its own, ``sram_clock_gate`` on
+       ICGx4, which takes the place of the feed buffer, with the pin buffer
+       kept. The tree script takes the gate's clock pin off the clock net
+       with the macro's, and hangs the gate on the register tree beside the
+       tap that clocks it earliest, two gates a tree net at most; its output
+       net is a clock net, so repair leaves it alone.
+     - run r15 (insertion delay, clock transition and SRAM-input hold after
+       the tree at 1.111 ns and 1.000 ns); the project's insertion-delay,
+       clock-transition and floorplan checks on every level; sign-off runs
+       s19
+   * - R20
+     - A draw's windows follow the seed and the wire in each window, so
+       release 1.2's seeds draw other windows on new layouts, and they had
+       reached 90.03 to 90.53% with 0.03 to 0.53 points of margin.
+     - medium
+     - Each 2.0 layout gets its own seeds, probed and chosen greedily after
+       the release draw, within 12 draws; the flight stepping reuses the
+       base's only where they draw the same windows on it.
+     - run r16 (DRC coverage of each 2.0 layout by
+       ``checks/drc_coverage.py``)
+   * - R21
+     - With the clock gated, an idle macro keeps its last word instead of
+       going unknown, so a capture one cycle late takes one stale metric a
+       frame, which the decoder corrects on a clean case and the bench,
+       comparing egress words, would not see.
+     - low
+     - An RTL assertion at each of the four captures of macro read data (bank
+       reader, both corner-turn lanes, survivor traceback) that the macro's
+       chip enable was high the cycle before.
+     - ``checks/capture_assertions.sh``: each capture moved one cycle later
+       fails its assertion (4 of 4); its self-test fails on an edit that
+       leaves the capture in place
+   * - R22
+     - The committed case ``malformed`` held a type 0 header 0x00000123 at
+       word 200 of its long hop, which the header rule takes as a data word,
+       so the 2.0 model gives other expected metrics and its description no
+       longer held. Release 1.2's revisions passed it only because the bench
+       compares frames and counts.
+     - medium
+     - The case is regenerated with the 2.0 model. Its header inside the hop
+       is now a type 0 header with reserved bits at 0, a genuine ignored
+       header, and its description says so.
+     - case ``malformed`` on the RTL (bench run
+       ``malformed,reset_epoch,header_between,header_inside``) and on the
+       synthesized and final netlists (sign-off check gatesim)
 
 Cases found already handled:
 

@@ -60,16 +60,18 @@ foreach net [$block getNets] {
         lappend taps [list $net $x $y $arrival]
     }
 }
-puts [format "%d taps on the register tree, flops at %.1f ps on average" [llength $taps] \
-    [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]]
+set target [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "%d taps on the register tree, flops at %.1f ps on average" [llength $taps] $target]
 
 # Each SRAM's gate joins the register tree beside one of those clock pins, so the SRAM is clocked as a
-# register group's gate is, with the gate, its wire to the SRAM and the pin buffer after it. Of the free
-# taps within clock_macro_reach of the nearest to the SRAM's pin, the one that gives the earliest SRAM
-# clock is taken, estimated from the arrival at the tap, clock_macro_stages for the gate and pin buffer
-# and clock_macro_wire_delay a um to the pin, because the tree's leaves differ by about 40 ps. A tree net
-# takes two gates at most, or its transition passes the limit, and the SRAM whose best tap is latest
-# chooses first. The strong buffer at the SRAM's clock pin, which lies at
+# register group's gate is, with the gate, its wire to the SRAM and the pin buffer after it. The taps'
+# arrivals differ by 150 ps, because the tree balances the flops behind the register groups' gates, not
+# the gates themselves. Of the free taps within clock_macro_reach of the nearest to the SRAM's pin, the
+# one whose SRAM arrival comes nearest the flops' mean arrival is taken, estimated from the arrival at the
+# tap, clock_macro_stages for the gate and pin buffer and clock_macro_wire_delay a um to the pin, with
+# clock_macro_wire_weight a um of the gate's distance from the pin added, so that of two taps alike the
+# nearer wins. A tree net takes clock_macro_gates_per_net gates at most, or its transition passes the
+# limit. The SRAM that would lose most by taking its second-best tree net chooses first. The strong buffer at the SRAM's clock pin, which lies at
 # the far end of a bank's pin edge, drives its 25 fF within the clock transition limit.
 set pin_master [[ord::get_db] findMaster $clock_macro_pin_buffer]
 set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
@@ -91,7 +93,7 @@ foreach entry $macro_clocks {
 }
 set gates_on [dict create]
 while {[llength $waiting] > 0} {
-    set latest ""
+    set chosen ""
     foreach entry $waiting {
         lassign $entry inst gate gated pin_x pin_y
         set free {}
@@ -102,17 +104,23 @@ while {[llength $waiting] > 0} {
             lappend free [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $tap]
         }
         set free [lsort -integer -index 0 $free]
-        set best ""
+        set on_net [dict create]
         foreach candidate $free {
             lassign $candidate distance tap
             if {$distance > [lindex $free 0 0] + $reach} break
-            set cost [tap_estimate $tap $pin_x $pin_y]
-            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap] }
+            set cost [expr {abs([tap_estimate $tap $pin_x $pin_y] - $target) + $clock_macro_wire_weight * $distance / $dbu}]
+            set net [lindex $tap 0]
+            if {![dict exists $on_net $net] || $cost < [lindex [dict get $on_net $net] 0]} {
+                dict set on_net $net [list $cost $tap]
+            }
         }
-        if {$best eq ""} { error "no tap left for [$inst getName]" }
-        if {$latest eq "" || [lindex $best 0] > [lindex $latest 0]} { set latest [list {*}$best $entry] }
+        if {[dict size $on_net] == 0} { error "no tap left for [$inst getName]" }
+        set ranked [lsort -real -index 0 [dict values $on_net]]
+        set best [lindex $ranked 0]
+        set regret [expr {[llength $ranked] > 1 ? [lindex $ranked 1 0] - [lindex $best 0] : 1e9}]
+        if {$chosen eq "" || $regret > [lindex $chosen 0]} { set chosen [list $regret {*}$best $entry] }
     }
-    lassign $latest cost tap entry
+    lassign $chosen regret cost tap entry
     set waiting [lsearch -all -inline -not -exact $waiting $entry]
     lassign $entry inst gate gated pin_x pin_y
     lassign $tap feed feed_x feed_y arrival

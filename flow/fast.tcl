@@ -7,6 +7,3 @@ set flow_sdc constraints/fast_flow.sdc
 set mode_sdcs {func constraints/fast_func.sdc shift constraints/shift.sdc}
 set views_sdc constraints/fast_views.sdc
 
-# The pins stand where the base's abstract has them, so that the grade's LEF replaces the base's in
-# the chip top.
-set fixed_pins views/base/saimaa_demod.lef

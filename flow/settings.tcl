@@ -95,7 +95,8 @@ set clock_macro_pin_buffer BUFx16f_ASAP7_75t_L  ;# drives the 25 fF SRAM clock p
 set clock_macro_stages 75.0      ;# ps, SRAM gate and pin buffer
 set clock_macro_wire_delay 0.3   ;# ps a um from the SRAM gate to the SRAM's pin
 set clock_macro_reach 25.0       ;# um past the nearest tap to the SRAM's pin
-set clock_macro_gates_per_net 2
+set clock_macro_wire_weight 0.2  ;# ps a um, to prefer the nearer of two taps alike
+set clock_macro_gates_per_net 4
 set hold_margin 10              ;# ps over the 5 ps hold uncertainty
 set port_hold_margin 15         ;# ps more on paths from input ports
 set setup_margin 0
@@ -116,8 +117,10 @@ foreach flavour {L R SL} {
 # The sign-off file of each mode, and the file that the views' timing models are written from.
 set mode_sdcs {func constraints/func.sdc shift constraints/shift.sdc}
 set views_sdc constraints/views.sdc
-# An abstract whose pin shapes the floorplan takes over; empty, the floorplan places the pins itself.
-set fixed_pins ""
+# The pin plan whose shapes the floorplan takes over, so that every build keeps the pins of the base's
+# abstract of release 1.2.1 and each grade's LEF replaces the base's in the chip top; empty, the floorplan
+# places the pins itself.
+set fixed_pins flow/pins.lef
 
 # SPEED GRADE
 # A speed grade's build (make's GRADE, passed as FLOW_GRADE) takes this flow with the grade's own
