@@ -176,20 +176,18 @@ SDC files into ``views/``, and the sign-off command's rebuilt check compares
 the committed copies with the ones just built on every whole run.
 
 The flight stepping has its own netlist, parasitics and models, because of
-its 19 ECO cells. Its LEF differs from the base's only in its first line, and
+its ECO cells (23 on the release-2.0 base). Its LEF differs from the base's only in its first line, and
 its port arcs from the base's by at most 0.1 ps, because the ECO cells sit
 inside the block, off the port paths.
 
-From release 1.2 the two header check revisions have their own sets as well,
-in ``build/saimaa_demod_header_eco/views/`` and
-``build/saimaa_demod_flight_header_eco/views/``, committed under
-``views/header_eco/`` and ``views/flight_header_eco/``. The revision changes
-no port and no pin, so each abstract's pins equal its stepping's, which
-``checks/views.py --pins-as`` holds on every ``make signoff``; the flight
-revision's SDCs carry the flight margins like the flight stepping's. The
-spare cells of release 1.2 lie inside the block and change no abstract. The
-tables below are from the release-1.1 layouts; the release-1.2 margins are
-in the README.
+Releases 1.2 and 1.2.1 also had sets for their two header check revisions,
+which rebuild from tag v1.2.1. From release 2.0 the header check is in the
+RTL and the SRAM clocks are gated inside the block; neither changes a port or
+a pin, and every build's pins are placed from the pin plan taken from release
+1.2.1's base abstract (``flow/pins.lef``), so each abstract's pins equal the
+base's, which ``checks/views.py --pins-as`` holds on the grade. The spare
+cells lie inside the block and change no abstract. The tables below are from
+the release-1.1 layouts; the release-2.0 margins are in the README.
 
 The SRAMs have typical-only timing views, so figures that rest on them carry
 a 10% derate and are estimates.

@@ -184,9 +184,10 @@ Clocks, resets and modes
 ------------------------
 
 - ``core_clk`` 900 MHz (1111 ps) at SS, 0.63 V, 100 C. One tree from the north
-  pin, a clock gate for each register group, and the SRAM clock pins hung on
-  the register tree rather than on a tree of their own. Insertion delay at most
-  350 ps to every sink, macros and gated leaves included.
+  pin, a clock gate for each register group, and from release 2.0 a clock
+  gate for each SRAM, hung on the register tree rather than on a tree of its
+  own (section SRAM clock gating). Insertion delay at most 350 ps to every
+  sink, macros and gated leaves included.
 - ``fe_clk`` 800 MHz (1250 ps), asynchronous, clocks only the write side of
   ``ingress_fifo``.
 - ``core_rst_n`` is registered twice at the north edge and distributed as
@@ -453,3 +454,90 @@ them about 0.87 ns. The clock tree is not bound by the period, but its
 insertion delay, 321.5 ps of the 350 ps allowed on r09, leaves 28.5 ps, as
 little as the worst setup class. The worst hold end is again an SRAM data input
 (+8.0 ps at FF, run s11), timed with the SRAMs' typical-only views.
+
+SRAM clock gating
+-----------------
+
+Up to release 1.2.1 the 14 SRAM clock pins hung ungated on the register tree.
+The kit's SRAM Liberty charges 1.345 pJ on each clock edge whatever the chip
+enable, so each macro cost 2.42 mW at 900 MHz, and the 14 together 33.9 of
+the 61.8 mW of workload power (release run s17). From release 2.0 each SRAM
+wrapper puts a clock gate of its own (``sram_clock_gate``) in front of its
+macro's clock pin. The gate's enable is the macro's chip enable, which also
+stays on the macro's pin, and its test enable is ``scan_en``, so in shift mode
+every macro clock runs as before. Reads and writes take place in the same
+cycles as before, so function, frame latency and throughput do not change.
+
+The duty of each class follows from the schedule at the sustained rate of one
+symbol per 4 cycles, that is three metrics every 4 cycles and one 256-metric
+frame every 341 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - accesses in 341 cycles
+     - duty
+     - clock-pin power
+   * - 4 corner turn
+     - one write and one read a lane a cycle
+     - about 100%
+     - 9.7 mW
+   * - 8 deinterleaver banks
+     - 16 word writes and 256 reads over 8 banks, 34 a bank
+     - about 10%
+     - 1.9 mW
+   * - 2 survivor
+     - 128 writes or 123 traceback reads each, alternating
+     - about 37%
+     - 1.8 mW
+
+The clock-pin power falls from 33.9 to about 13.4 mW and the workload power
+to about 41.5 mW at 900 MHz (43.6 mW for the 1 GHz grade). The specification's
+power goals are 45.0 and 48.0 mW. The workload is not at the sustained rate
+throughout, so its duties come out lower than these (run s19).
+
+- Cell. The register groups' ICGx1 gives a 268 ps edge into a macro's 23 fF
+  at SS, and repair may not size a clock gate. The SRAM gate is ICGx4, which
+  drives the strong buffer kept at the macro's clock pin (BUFx16f) and up to
+  65 um of wire within about 50 ps of transition.
+- Tree. The tree script takes each gate's clock pin and its macro's off the
+  clock net before the tree is built, so the builder makes no macro tree.
+  After the tree it hangs the gate on the register tree beside one of the
+  register tree's clock pins (a flop's or a register group gate's), its tap,
+  and the macro behind the pin buffer. The taps' arrivals differ by about
+  150 ps, because the builder balances the flops behind each register group's
+  gate, not the gates. Within 25 um of the nearest free tap to the macro's
+  pin, the script takes the tap whose estimated macro arrival (the tap's
+  arrival, 75 ps for the gate and pin buffer, 0.3 ps a um of wire) comes
+  nearest the flops' mean arrival, with 0.2 ps a um of the gate's distance
+  added so that the nearer of two taps alike wins. A tree net takes four
+  gates at most, because each gate adds about 2 fF to it. The macro that would
+  lose most on its second-best net chooses first. The gate's output net is
+  marked as a clock net, so repair does not buffer it.
+- Limits. Every macro is held within its release 1.2.1 arrival of 325.6 ps at
+  most, and within 350 ps of insertion delay; every clock pin within 80 ps of
+  transition; each gate within 90 um of its macro's clock pin, which the
+  floorplan check holds (the far corner of a bank's pin edge lies about 60 um
+  from the nearest tap).
+- Enable timing. The gate's enable must settle before the gate's clock edge,
+  which comes before the macro's by the gate's delay and its wire, and a clock
+  gate has a larger setup than a flop. Every chip enable is a few gates from
+  registers. The path class "SRAM enable into gate" is read after the layout
+  at both periods (``make path-classes``); a class within 5% of the period
+  would get its enable registered a cycle earlier in the RTL, with the access
+  unchanged.
+- Hold. ``make path-classes`` also reads the worst hold end into the SRAM
+  inputs and into the gates' enables at FF.
+- Stale read data. With its clock gated an idle macro keeps its last word
+  instead of going unknown, so a capture one cycle late would take one stale
+  metric a frame, which the bench, comparing egress words, would not see.
+  Each of the four captures of macro read data therefore asserts that its
+  macro's chip enable was high the cycle before (design review R21).
+
+The header check of release 1.2's metal revisions went into the RTL with the
+gates, because a base-layer change must carry the metal fixes made before it.
+The RTL of release 2.0 is commit f99777e (tag ``rtl-2.0``), frozen after run
+r15 had shown that the gates fit the tree. A later change needs a reason from
+a report, a review or a failing test.
+

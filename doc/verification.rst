@@ -129,7 +129,7 @@ the list, so ``saturated`` and ``fe_late`` always stand alone. The entries are:
 .. code-block:: text
 
    workload   saturated   single_frame   reset_mid   reset_short   fe_late
-   overrun,read_overwrite,queue_full   malformed,reset_epoch
+   overrun,read_overwrite,queue_full   malformed,reset_epoch,header_between,header_inside
    config,config_order   status_frame   ties,current_subband
    backpressure,repeat_hops
 
@@ -189,7 +189,8 @@ the list, so ``saturated`` and ``fe_late`` always stand alone. The entries are:
        dropped)
    * - ``malformed``
      - malformed
-     - as sent
+     - as sent; the type 0 header inside its long hop has its reserved bits
+       at 0, so the header check keeps it a header, which is ignored
      - frames, ``hops_cut`` and ``words_dropped`` exact
    * - ``config``
      - config
@@ -430,7 +431,7 @@ By hand, from the project root:
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
        --top-module saimaa_demod_tb -o bench --Mdir build/tb/obj \
-       tb/sim_cells.v rtl/*.v rtl/macros/*.v tb/saimaa_demod_tb.sv
+       tb/sim_cells.v checks/sim_sram_gate_cell.v rtl/*.v rtl/macros/*.v tb/saimaa_demod_tb.sv
    build/tb/obj/bench +test=workload +period_ns=1.111
 
 The same sources run in the team's four-state simulator (see tools/), which
@@ -465,7 +466,8 @@ up to 40% with the load.
    * - ``overrun,read_overwrite,queue_full``
      - 10.4 (4.6, 1.8 and 3.9 alone)
    * - ``malformed,reset_epoch``
-     - 3.1 (0.4 and 2.3 alone)
+     - 3.1 (0.4 and 2.3 alone), before the two header cases joined the
+       entry
    * - ``config,config_order``
      - 1.9 (1.4 and 0.4 alone)
    * - ``status_frame``
@@ -475,32 +477,52 @@ up to 40% with the load.
    * - ``backpressure,repeat_hops``
      - 3.0 (1.7 and 1.6 alone)
 
-Header check revision
----------------------
+Header check cases
+------------------
 
-The header check revision (``doc/header_eco.rst``) runs a patched copy of the
-bench (``eco/header/``, applied by ``make header-sources``) with two new
-cases from the patched model, both in the entry
-``malformed,reset_epoch,header_between,header_inside``:
+From release 2.0 the header check is part of the design, and two cases of the
+model test it, both in the entry
+``malformed,reset_epoch,header_between,header_inside``. They came with the
+header check revisions of release 1.2, whose patched bench is now the bench.
 
 - ``header_between``: every hop header has a reserved bit set and arrives
   while no hop is open, and a configuration word, a status request and an
   ignored header with reserved bits set stand between hops. Every hop opens
-  and decodes, and the counters are exact. The case passes on the unrevised
-  design too, because nothing changes outside an open hop.
+  and decodes, and the counters are exact. The case passed on the design
+  without the header check too, because nothing changes outside an open hop.
 - ``header_inside``: 98 data words with the header bit set, of every type 0
   to 15 and each with a reserved bit set, and 55 more that each hold a single
   reserved bit, are decoded as data and not counted. A configuration word, a
   status request and an ignored header with reserved bits at 0 inside hops
-  still act. It fails on the frozen RTL and on the unrevised base and flight
-  netlists (run r10).
+  still act. It failed on the RTL and netlists of release 1.2 (run r10).
 
-The twelve entries took 26.0 s of CPU with the new cases (lowest of three
-passes). Not checked: a genuine hop header, configuration word or status
-request with a reserved bit upset inside an open hop, which the rule takes
-as data by design, and the bench's filler placement, which still counts
+The case ``malformed`` was regenerated with the 2.0 model (design review R22).
+Its type 0 header before data word 200 of the long hop was 0x00000123, which
+the header rule takes as a data word; it is now a type 0 header with reserved
+bits at 0, so the case again holds a genuine ignored header inside an open
+hop, and its frames and counts are as before.
+
+The twelve entries took 26.0 s of CPU with the new cases (run r10, lowest of
+three passes). Not checked: a genuine hop header, configuration word or
+status request with a reserved bit upset inside an open hop, which the rule
+takes as data by design, and the bench's filler placement, which still counts
 every type-1 header word as a hop header (only ``saturated`` and
 ``config_order`` use it, and their cases hold no such word).
+
+Capture assertions
+------------------
+
+With the SRAM clocks gated, a macro that was not enabled keeps its last word,
+so a capture of read data one cycle late would take a stale word, which the
+decoder may correct and the bench would then not see (design review R21).
+Each of the four captures of macro read data (the bank reader, both corner-turn
+lanes, the survivor traceback) asserts that its macro's chip enable was high
+in the cycle before. ``make capture-assertions`` (``checks/capture_assertions.sh``)
+runs ``single_frame`` on the RTL as it stands, which must pass, and then on
+four copies, each with one capture moved one cycle later by an edit listed
+in ``checks/capture_mutants.txt``; each copy must fail at the line of its
+assertion. All four do. The self-test gives it an edit that leaves the capture
+in place, which must not count as caught.
 
 What is not checked
 -------------------
