@@ -162,6 +162,13 @@ Earlier versions of the ECO ran on r06 (17 cells added, +3.9 ps of FF hold)
 and on r07 (26 cells added, +4.6 ps of FF hold, 109.5 ps of data transition,
 whole sign-off run s06).
 
+On the base of release 2.0 (layout r15, with the SRAM clocks gated) the same
+script added 23 cells (0.046% of 49,580) and resized, moved or removed none.
+Sign-off run s19 reads flight hold at +4.2 ps with 10 ps of uncertainty, its
+worst end a scan path between flops, and the worst data transition at
+109.8 ps against 120 ps. The SRAM inputs no longer hold the worst hold end,
+because the SRAMs are now clocked earlier (run r15).
+
 The base already met both flight targets, because its flow repairs data slew
 to 120 ps and hold to 10 ps over the base uncertainty (plan, Size and
 margins). The ECO adds the margins above, which is why it stays small.

@@ -144,6 +144,18 @@ macros' 6,691 um2. ``-`` means the stage does not measure the column.
      - 49,333
      - 7,504
      - ``r14_header_slew.rst``
+   * - r15
+     - finish, then whole sign-off (s19); release 2.0's RTL with the SRAM
+       clock gates on the register tree, seven tree-script attempts, the
+       pins from release 1.2.1's pin plan
+     - +20.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 49,580
+     - 7,602
+     - ``r15_sram_clock_gates.rst``
 
 Function runs of the sign-off command:
 
@@ -250,6 +262,23 @@ Function runs of the sign-off command:
      - every draw passed; flight stepping 90.04% and grade 90.53% of signal
        wire checked
      - ``r13_drc_coverage.rst``
+
+   * - s19
+     - whole sign-off of release 2.0's base, flight stepping and grade on the
+       r15 layouts, each recorded
+     - SIGNOFF PASS: base 29, flight 30, grade 29 passed; power 37.6, 37.6
+       and 38.5 mW within the goals
+     - ``s19_signoff.rst``
+   * - r16
+     - DRC coverage of the 2.0 layouts: probed seeds, chosen after the
+       release draw, and their draws
+     - see the record
+     - ``r16_drc_coverage.rst``
+   * - s20
+     - release 2.0: ``make signoff RELEASE=1`` from a clean checkout of
+       commit 4aa107c, the three levels rebuilt from RTL with their views
+     - see the record
+     - ``s20_release.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
