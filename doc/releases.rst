@@ -5,6 +5,16 @@ Every release of Saimaa-DEMOD is a tagged commit, signed off by its release
 run. The records of that run and of the runs that led to it are kept in
 ``runs/``. The newest release comes first.
 
+Release 2.0
+-----------
+
+Release 2.0 gates each SRAM's clock with its chip enable and carries the
+header check in the RTL; its targets, what it closed and what stays open are
+in the README, its release run is s20 (``runs/s20_release.rst``) and its RTL
+is tag ``rtl-2.0``. The two header check revisions of releases 1.2 and 1.2.1
+have no 2.0 counterpart, because they were metal changes of release 1.2's
+base layers.
+
 Release 1.2.1
 -------------
 
