@@ -277,7 +277,9 @@ Function runs of the sign-off command:
    * - s20
      - release 2.0: ``make signoff RELEASE=1`` from a clean checkout of
        commit 4aa107c, the three levels rebuilt from RTL with their views
-     - see the record
+     - SIGNOFF PASS with the release bars on base (30), flight (31) and grade
+       (30); own checks, four-state and capture assertions pass; 108.9
+       minutes
      - ``s20_release.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
