@@ -272,7 +272,8 @@ Function runs of the sign-off command:
    * - r16
      - DRC coverage of the 2.0 layouts: probed seeds, chosen after the
        release draw, and their draws
-     - see the record
+     - every draw passed; 90.44% of the base's and the flight stepping's
+       signal wire and 90.22% of the grade's in checked windows, 12 draws each
      - ``r16_drc_coverage.rst``
    * - s20
      - release 2.0: ``make signoff RELEASE=1`` from a clean checkout of

@@ -79,9 +79,8 @@ The release draw (draw 1) is run s19's; run s20's drew the same windows.
 Flight stepping
 ---------------
 
-The release draw and the base's seeds in the order run. At the time of this
-record 5 of the eleven seeded draws had finished on the flight stepping,
-every one passed, and the rest were still running:
+The release draw and the base's eleven seeds, each of which draws the same
+windows on the flight stepping as on the base. Every draw passed.
 
 .. code-block:: text
 
@@ -90,18 +89,23 @@ every one passed, and the rest were still running:
       2  pass         57    38     53404.964     17.31%      51.01%  build/signoff/drc_flight_s2
       3  pass         57    22     29751.707      9.64%      60.65%  build/signoff/drc_flight_s4
       4  pass         57    19     20923.225      6.78%      67.44%  build/signoff/drc_flight_s7
-      5  pass         57    19     22933.126      7.43%      74.87%  build/signoff/drc_flight_s20
-      6  pass         57     7      9832.091      3.19%      78.06%  build/signoff/drc_flight_s21
-   unchecked: 123 windows, 67695.396 um (21.94%)
-
-With the draws that had finished, 78.06% of the flight stepping's signal wire
-lies in checked windows, short of 90%.
+      5  pass         57    16     22890.491      7.42%      74.86%  build/signoff/drc_flight_s8
+      6  pass         57    12     12533.188      4.06%      78.92%  build/signoff/drc_flight_s14
+      7  pass         57     9      7509.395      2.43%      81.35%  build/signoff/drc_flight_s17
+      8  pass         57     8      8066.045      2.61%      83.97%  build/signoff/drc_flight_s20
+      9  pass         57     5      7199.903      2.33%      86.30%  build/signoff/drc_flight_s21
+     10  pass         57     5      5132.217      1.66%      87.96%  build/signoff/drc_flight_s23
+     11  pass         57     6      4583.284      1.49%      89.45%  build/signoff/drc_flight_s27
+     12  pass         57     8      3053.554      0.99%      90.44%  build/signoff/drc_flight_s30
+   unchecked: 80 windows, 29492.535 um (9.56%)
+   PASS drc_coverage 90.44%
 
 What stays unchecked
 --------------------
 
 About a tenth of each layout's signal wire lies in windows that no draw
-checked: 80 windows of the base with 29,492 um (369 um each on average, where
-a window of the die holds 1,082 um) and 82 of the grade with 30,223 um. The
+checked: 80 windows of the base and of the flight stepping with 29,492 um
+(369 um each on average, where a window of the die holds 1,082 um) and 82 of
+the grade with 30,223 um. The
 draws favour windows with more wire, so the windows left hold little. The
 draws ran at about one window a core-minute.
