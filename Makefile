@@ -7,21 +7,35 @@ DESIGN := saimaa_demod
 # SPEED GRADES
 # GRADE=base is the 900 MHz design, which the flight stepping is an ECO of; GRADE=fast is the 1 GHz grade
 # of the same RTL and outline, with its own constraints, settings (flow/fast.tcl), build and configuration.
+# OUTLINES
+# GRADE=compact is the compact outline of release 3.0: the base's synthesized netlist and constraints in
+# a smaller floorplan, with settings of its own (flow/compact.tcl), and a flight stepping of its own.
 GRADE ?= base
 ifeq ($(GRADE),base)
 BUILD := build/$(DESIGN)
 CONFIG := signoff/$(DESIGN).toml
 SDC_PREFIX :=
 GRADE_INPUTS :=
+else ifeq ($(GRADE),compact)
+BUILD := build/$(DESIGN)_$(GRADE)
+CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+SDC_PREFIX :=
+GRADE_INPUTS := flow/$(GRADE).tcl
 else
 BUILD := build/$(DESIGN)_$(GRADE)
 CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 SDC_PREFIX := $(GRADE)_
 GRADE_INPUTS := flow/$(GRADE).tcl
 endif
-FLIGHT := build/$(DESIGN)_flight
+BASE := build/$(DESIGN)
+# The netlist that the floorplan reads: the compact takes the base's.
+SYNTH_BUILD := $(if $(filter compact,$(GRADE)),$(BASE),$(BUILD))
+FLIGHT := $(BUILD)_flight
+# The pin plan that the floorplan places the pins by (fixed_pins in the settings).
+PIN_PLAN := $(if $(filter compact,$(GRADE)),flow/pins_compact.lef,flow/pins.lef)
 FAST := build/$(DESIGN)_fast
-OUT_SUFFIX := $(if $(SDC_PREFIX),_$(GRADE))
+COMPACT := build/$(DESIGN)_compact
+OUT_SUFFIX := $(if $(filter-out base,$(GRADE)),_$(GRADE))
 THREADS ?= 8
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
@@ -53,8 +67,8 @@ endef
 
 $(BUILD)/synth.sum: FORCE
 	$(call stamp,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call stamp,floorplan,$< flow/floorplan.tcl flow/pins.lef $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
+$(BUILD)/floorplan.sum: $(SYNTH_BUILD)/synth.v FORCE
+	$(call stamp,floorplan,$< flow/floorplan.tcl $(PIN_PLAN) $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/place.sum: $(BUILD)/1_floorplan.odb FORCE
 	$(call stamp,place,$< flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/cts.sum: $(BUILD)/2_place.odb FORCE
@@ -69,11 +83,15 @@ $(BUILD)/gds.sum: $(BUILD)/5_final.def FORCE
 # SYNTHESIS
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(call SYNTH_RUN,$(DESIGN),$@,$(BUILD),$(FLOW_SDC),$(RTL)) > $(BUILD)/synth.log 2>&1
-synth: $(BUILD)/synth.v
+synth: $(SYNTH_BUILD)/synth.v
+ifneq ($(SYNTH_BUILD),$(BUILD))
+$(SYNTH_BUILD)/synth.v: FORCE
+	$(MAKE) --no-print-directory GRADE=base synth
+endif
 
 # LAYOUT
 $(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.sum
-	NETLIST=$(BUILD)/synth.v $(call LAYOUT_RUN,flow/floorplan.tcl) > $(BUILD)/floorplan.log 2>&1
+	NETLIST=$(SYNTH_BUILD)/synth.v $(call LAYOUT_RUN,flow/floorplan.tcl) > $(BUILD)/floorplan.log 2>&1
 $(BUILD)/2_place.odb: $(BUILD)/place.sum
 	$(call LAYOUT_RUN,flow/place.tcl) > $(BUILD)/place.log 2>&1
 $(BUILD)/3_cts.odb: $(BUILD)/cts.sum
@@ -136,16 +154,20 @@ $(BUILD)/flight_views.sum: $(FLIGHT)/5_final.odb FORCE
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/$(DESIGN).gds
 	$(call write_views,$(BUILD),$(GRADE))
 $(FLIGHT)/views/$(DESIGN).lef: $(BUILD)/flight_views.sum $(FLIGHT)/$(DESIGN).gds
-	$(call write_views,$(FLIGHT),flight)
-.PHONY: own-views base-views flight-views fast-views update-views
+	$(call write_views,$(FLIGHT),$(FLIGHT_STEPPING))
+.PHONY: own-views base-views flight-views fast-views compact-views compact-flight-views update-views
 own-views: $(BUILD)/views/$(DESIGN).lef
 base-views:
 	$(MAKE) --no-print-directory GRADE=base own-views
 fast-views:
 	$(MAKE) --no-print-directory GRADE=fast own-views
-ifeq ($(GRADE),base)
+compact-views:
+	$(MAKE) --no-print-directory GRADE=compact own-views
+compact-flight-views:
+	$(MAKE) --no-print-directory GRADE=compact flight-views
 flight-views: $(FLIGHT)/views/$(DESIGN).lef
-views: base-views flight-views fast-views
+ifeq ($(GRADE),base)
+views: base-views flight-views fast-views compact-views compact-flight-views
 else
 views: own-views
 endif
@@ -156,10 +178,12 @@ endif
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
 update-views: views
-	@mkdir -p views/base views/flight views/fast
+	@mkdir -p views/base views/flight views/fast views/compact views/compact_flight
 	cp $(addprefix build/$(DESIGN)/views/,$(COMMITTED_VIEWS)) views/base/
-	cp $(addprefix $(FLIGHT)/views/,$(COMMITTED_VIEWS)) views/flight/
+	cp $(addprefix build/$(DESIGN)_flight/views/,$(COMMITTED_VIEWS)) views/flight/
 	cp $(addprefix $(FAST)/views/,$(COMMITTED_VIEWS)) views/fast/
+	cp $(addprefix $(COMPACT)/views/,$(COMMITTED_VIEWS)) views/compact/
+	cp $(addprefix $(COMPACT)_flight/views/,$(COMMITTED_VIEWS)) views/compact_flight/
 
 # PATH CLASSES
 # The worst setup path of each class of the plan on the routed layout, at SS: $(BUILD)/5_final.classes.rpt,
@@ -169,6 +193,10 @@ update-views: views
 path-classes: $(BUILD)/5_final.odb
 	CLASS_SDC=$(CLASS_SDC) $(call LAYOUT_RUN,flow/path_classes.tcl) > $(BUILD)/path_classes.log 2>&1
 	CLASS_SDC=$(CLASS_SDC) CLASS_CORNER=ff $(call LAYOUT_RUN,flow/path_classes.tcl) > $(BUILD)/path_classes_ff.log 2>&1
+# The placed design's, with ideal clocks and estimated wires, into $(BUILD)/2_place.classes.rpt.
+.PHONY: placed-classes
+placed-classes: $(BUILD)/2_place.odb
+	CLASS_STAGE=2_place $(call LAYOUT_RUN,flow/path_classes.tcl) > $(BUILD)/placed_classes.log 2>&1
 
 # PICTURES
 pictures:
@@ -183,7 +211,9 @@ pictures:
 		$(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/picture_readme.log 2>&1
 
 # FLIGHT STEPPING
-# The ECO works on the base's routed database and writes the same file names into a folder of its own.
+# The ECO works on the base's (or the compact's) routed database and writes the same file names into a
+# folder of its own.
+FLIGHT_STEPPING := $(if $(filter compact,$(GRADE)),compact_flight,flight)
 FLIGHT_INPUTS := $(BUILD)/5_final.spef eco/flight.tcl tools/layout_options.tcl constraints/flight.sdc \
 	$(FLOW_COMMON) $(SDC)
 .PHONY: flight flight-gds flight-signoff
@@ -209,20 +239,28 @@ flight-gds: $(FLIGHT)/$(DESIGN).gds
 # The base, the flight stepping and the 1 GHz grade are judged even when one fails, and any failure fails
 # the target. The views come first, because the rebuilt check compares the committed ones with them.
 # RELEASE=1 applies the sign-off command's release bars, under which no item may stay open.
-SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS)$(if $(filter 1,$(RELEASE)), --release)
+# RECORD=1 writes each level's main figures into runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS)$(if $(filter 1,$(RELEASE)), --release)$(if $(filter 1,$(RECORD)), --record)
 signoff: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); base=$$?; \
 	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml $(SIGNOFF_FLAGS); flight=$$?; \
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS); fast=$$?; \
+	$(SIGNOFF) run signoff/$(DESIGN)_compact.toml $(SIGNOFF_FLAGS); compact=$$?; \
+	$(SIGNOFF) run signoff/$(DESIGN)_compact_flight.toml $(SIGNOFF_FLAGS); compact_flight=$$?; \
 	$(MAKE) --no-print-directory GRADE=base checks; own=$$?; \
-	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(FLIGHT); own_flight=$$?; \
+	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(BASE)_flight; own_flight=$$?; \
 	$(MAKE) --no-print-directory GRADE=fast checks; own_fast=$$?; \
+	$(MAKE) --no-print-directory GRADE=compact checks; own_compact=$$?; \
+	$(MAKE) --no-print-directory GRADE=compact checks CHECK_BUILD=$(COMPACT)_flight; own_compact_flight=$$?; \
 	$(MAKE) --no-print-directory xprop; xprop=$$?; \
 	$(MAKE) --no-print-directory capture-assertions; capture=$$?; \
-	for status in $$base $$flight $$fast $$own $$own_flight $$own_fast $$xprop $$capture; do \
+	for status in $$base $$flight $$fast $$compact $$compact_flight $$own $$own_flight $$own_fast $$own_compact \
+		$$own_compact_flight $$xprop $$capture; do \
 		[ $$status -eq 0 ] || exit 1; done
+# The flight stepping of the base, or of the compact with GRADE=compact.
+FLIGHT_CONFIG := signoff/$(DESIGN)$(OUT_SUFFIX)_flight.toml
 flight-signoff: flight-views
-	$(SIGNOFF) run signoff/$(DESIGN)_flight.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(FLIGHT_CONFIG) $(SIGNOFF_FLAGS)
 # One grade alone: make grade-signoff GRADE=fast.
 grade-signoff: own-views
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
@@ -236,9 +274,23 @@ equiv: place
 
 # OWN CHECKS
 CHECK_LEFS := $(foreach lef,$(STREAM_LEFS),--lef $(lef))
+# The level's settings: the flow's, with its grade's or outline's on top.
+CHECK_SETTINGS := $(foreach file,flow/settings.tcl $(GRADE_INPUTS),--settings $(file))
 check-floorplan: place
-	python3 checks/floorplan.py --def $(BUILD)/1_floorplan.def $(CHECK_LEFS) --settings flow/settings.tcl --no-scan
-	python3 checks/floorplan.py --def $(BUILD)/2_place.def $(CHECK_LEFS) --settings flow/settings.tcl
+	python3 checks/floorplan.py --def $(BUILD)/1_floorplan.def $(CHECK_LEFS) $(CHECK_SETTINGS) --no-scan
+	python3 checks/floorplan.py --def $(BUILD)/2_place.def $(CHECK_LEFS) $(CHECK_SETTINGS)
+# The compact's placed design against its own settings, and against the base's alone, where it must fail:
+# the check takes each level's figures from that level's settings.
+.PHONY: check-compact-floorplan
+check-compact-floorplan:
+	$(MAKE) --no-print-directory GRADE=compact check-floorplan
+	@if python3 checks/floorplan.py --def $(COMPACT)/2_place.def $(CHECK_LEFS) --settings flow/settings.tcl \
+		> $(COMPACT)/floorplan_as_base.log 2>&1; then \
+		echo "FAIL the compact's placed design passed when held to the base's settings"; exit 1; fi; \
+	grep -q "^FAIL floorplan .*die, utilization" $(COMPACT)/floorplan_as_base.log || \
+		{ echo "FAIL held to the base's settings, the check did not fail on die and utilization:"; \
+		  tail -n 1 $(COMPACT)/floorplan_as_base.log; exit 1; }; \
+	echo "held to the base's settings the compact fails as it must: $$(tail -n 1 $(COMPACT)/floorplan_as_base.log)"
 check-selftest:
 	checks/selftest.sh
 # The grade's design description is the base's with the grade's periods.
@@ -268,7 +320,7 @@ CHECK_MODELS := $(foreach model,$(wildcard rtl/macros/*.v),--model $(model))
 .PHONY: checks
 checks:
 	@failed=0; \
-	python3 checks/floorplan.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) --settings flow/settings.tcl \
+	python3 checks/floorplan.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) $(CHECK_SETTINGS) \
 		$(CHECK_SPARES) || failed=1; \
 	checks/insertion_delay.tcl $(CHECK_TIMING) || failed=1; \
 	checks/clock_transition.tcl $(CHECK_TIMING) || failed=1; \
@@ -282,14 +334,16 @@ checks:
 # CI
 # Every item runs whatever the others gave, so that one run shows all failures. Items that need the
 # placed design count as failed without it, rather than start the flow again. The 1 GHz grade is taken
-# through global placement, its equivalence proof and its early sign-off too.
+# through global placement, its equivalence proof and its early sign-off too, and the compact through
+# global placement, its floorplan check and its early sign-off.
 CI_LOGS := build/ci
 SIGNOFF_JOBS ?= 8
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_ITEMS := ci-signoff ci-model place equiv ci-early check-floorplan check-grade fast-place fast-equiv \
-	fast-early xprop capture-assertions check-selftest
+	fast-early compact-place check-compact-floorplan compact-early xprop capture-assertions check-selftest
 CI_AFTER_PLACE := equiv ci-early check-floorplan
 CI_AFTER_FAST_PLACE := fast-equiv fast-early
+CI_AFTER_COMPACT_PLACE := check-compact-floorplan compact-early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_checks
@@ -304,10 +358,15 @@ fast-equiv:
 	$(MAKE) --no-print-directory GRADE=fast equiv
 fast-early:
 	$(MAKE) --no-print-directory GRADE=fast ci-early
+.PHONY: compact-place compact-early
+compact-place:
+	$(MAKE) --no-print-directory GRADE=compact place
+compact-early:
+	$(MAKE) --no-print-directory GRADE=compact ci-early
 
 ci:
 	@mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; placed=1; fast_placed=1; \
+	@passed=0; failed=0; placed=1; fast_placed=1; compact_placed=1; \
 	for item in $(CI_ITEMS); do \
 		log=$(CI_LOGS)/$$item.log; \
 		start=$$(date +%s); \
@@ -315,6 +374,8 @@ ci:
 			echo "not run, because the flow stopped before placement" > $$log; status=1; \
 		elif [ $$fast_placed -eq 0 ] && echo " $(CI_AFTER_FAST_PLACE) " | grep -q " $$item "; then \
 			echo "not run, because the grade's flow stopped before placement" > $$log; status=1; \
+		elif [ $$compact_placed -eq 0 ] && echo " $(CI_AFTER_COMPACT_PLACE) " | grep -q " $$item "; then \
+			echo "not run, because the compact's flow stopped before placement" > $$log; status=1; \
 		else \
 			$(MAKE) --no-print-directory $$item > $$log 2>&1; status=$$?; \
 		fi; \
@@ -326,6 +387,7 @@ ci:
 			failed=$$((failed + 1)); \
 			if [ $$item = place ]; then placed=0; log=$$(ls -t $(BUILD)/*.log | head -n 1); fi; \
 			if [ $$item = fast-place ]; then fast_placed=0; log=$$(ls -t $(FAST)/*.log | head -n 1); fi; \
+			if [ $$item = compact-place ]; then compact_placed=0; log=$$(ls -t $(COMPACT)/*.log | head -n 1); fi; \
 			printf "FAIL  %-16s %5d s  %s\n" $$item $$seconds $$log; \
 			tail -n 15 $$log | sed 's/^/      /'; \
 		fi; \

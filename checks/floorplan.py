@@ -10,12 +10,13 @@ import design_files  # noqa: E402
 NAME = "floorplan"
 
 # TARGETS
-UTILIZATION = 50.0
+# Each level is held to its own floorplan settings (the flow's, with the level's overlay on top): the
+# starting utilization, outline, channel depths and macro positions come from there. What stands here is
+# the same for every level.
 UTILIZATION_TOLERANCE = 2.0     # points; rows snap the core, and placement resizes netlist cells
-ASPECT = 1.25
 ASPECT_TOLERANCE = 0.01
+POSITION_TOLERANCE = 0.06       # um, a site and the rounding of the floorplan's arithmetic
 HALO = 2.0
-PIN_CHANNEL = 8.0
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
 MACRO_COUNTS = {"fakeram7_64x28": 4, "fakeram_256x64": 8, "fakeram7_128x64": 2}
@@ -23,6 +24,7 @@ UPRIGHT = ("N", "FN", "FS", "S")
 CHAINS = 16
 FE_CHAIN = 15
 NO_TAIL = ("*meta_q*",)
+NORTH_PINS = ("core_clk", "core_rst_n")
 PIN_SIDES = (("in_*", "west"), ("fe_clk", "west"), ("out_*", "east"), ("core_clk", "north"),
              ("core_rst_n", "north"), ("scan_*", "south"))
 
@@ -45,12 +47,43 @@ def layers_up_to(top):
     return lambda value: layer_number(value.split("-")[-1]) <= layer_number(top)
 
 
+def share(value):
+    return 0.0 < float(value) < 1.0
+
+
+def numbers(text):
+    return [float(word) for word in text.split()]
+
+
+def channel_depths(value):
+    """The pin channel depth of each macro class, as NAME DEPTH pairs."""
+    words = value.split()
+    if len(words) % 2:
+        raise ValueError(value)
+    depths = {name: float(depth) for name, depth in zip(words[::2], words[1::2])}
+    if set(depths) != set(MACRO_COUNTS):
+        raise ValueError(value)
+    return depths
+
+
+def frozen_core(value):
+    return len(numbers(value)) == 2 and all(number > 0 for number in numbers(value))
+
+
 # Names in the flow's settings file, each with the test its value must pass.
 SETTINGS = {
-    "target_utilization": ("starting utilization", equal_to(UTILIZATION / 100)),
-    "aspect_ratio": ("aspect ratio", equal_to(ASPECT)),
+    "target_utilization": ("starting utilization", share),
+    "aspect_ratio": ("aspect ratio", lambda value: float(value) >= 1.0),
+    "core_margin": ("core margin", lambda value: float(value) > 0),
+    "frozen_core": ("core", frozen_core),
     "macro_halo": ("macro halo", at_least(HALO)),
-    "pin_channel": ("pin channel", at_least(PIN_CHANNEL)),
+    "pin_channels": ("pin channels", lambda value: all(depth >= 2 * HALO for depth in channel_depths(value).values())),
+    "bank_pair_gap": ("bank pair gap", at_least(2 * HALO)),
+    "survivor_site": ("survivor site", lambda value: value in ("band", "east")),
+    "egress_strip": ("egress strip", lambda value: float(value) > 0),
+    "column_centre": ("corner-turn column", share),
+    "north_window": ("north pin window", lambda value: len(numbers(value)) == 2
+                     and 0 <= numbers(value)[0] < numbers(value)[1] <= 1),
     "signal_layers": ("signal layers", layers_up_to(TOP_SIGNAL_LAYER)),
     "clock_layers": ("clock layers", layers_up_to(TOP_SIGNAL_LAYER)),
     "scan_core_chains": ("core_clk chains", equal_to(CHAINS - 1)),
@@ -72,9 +105,10 @@ class Report:
 
 
 # SETTINGS
-def read_settings(path, overrides):
+# Files are read in order, so a level's overlay replaces the flow's values.
+def read_settings(paths, overrides):
     values = {}
-    if path:
+    for path in paths:
         for line in design_files.read_text(path).splitlines():
             match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
             if match:
@@ -83,7 +117,7 @@ def read_settings(path, overrides):
         if "=" not in text:
             raise design_files.CheckError(f"--set wants NAME=VALUE, not {text}")
         key, value = text.split("=", 1)
-        values[key] = value
+        values[key] = value.replace(",", " ")
     return values
 
 
@@ -110,16 +144,28 @@ def stage_of(design, library):
     return "floorplan"
 
 
-def check_outline(report, design):
+def check_outline(report, design, values):
     x0, y0, x1, y1 = design.die
     width, height = (x1 - x0) / design.units, (y1 - y0) / design.units
     ratio = width / height
-    ok = abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE
-    report.item("outline", ok, f"die {width:.2f} x {height:.2f} um, {ratio:.4f}:1 against {ASPECT}:1 "
+    try:
+        aspect = float(values["aspect_ratio"])
+        margin = float(values["core_margin"])
+        core_width, core_height = numbers(values["frozen_core"])
+    except (KeyError, ValueError):
+        report.item("outline", False, "aspect_ratio, core_margin or frozen_core missing from the settings")
+        return
+    ok = abs(ratio / aspect - 1) <= ASPECT_TOLERANCE
+    report.item("outline", ok, f"die {width:.2f} x {height:.2f} um, {ratio:.4f}:1 against {aspect}:1 "
                 f"within {ASPECT_TOLERANCE * 100:g} %")
+    want_width, want_height = core_width + 2 * margin, core_height + 2 * margin
+    ok = abs(width - want_width) < 1e-3 and abs(height - want_height) < 1e-3
+    report.item("die", ok, f"{width:.3f} x {height:.3f} um, {width * height:.0f} um2, against the settings' "
+                f"{want_width:.3f} x {want_height:.3f} um (core {core_width:g} x {core_height:g} um, "
+                f"margin {margin:g} um)")
 
 
-def check_utilization(report, design, library, spare_prefix):
+def check_utilization(report, design, library, spare_prefix, values):
     cx0, cy0, cx1, cy1 = design.core_box(library)
     core = (cx1 - cx0) * (cy1 - cy0) / design.units ** 2
     netlist_cells = added_cells = taps = macros = 0.0
@@ -138,9 +184,14 @@ def check_utilization(report, design, library, spare_prefix):
             netlist_cells += area
     starting = 100.0 * (netlist_cells + macros) / core
     now = 100.0 * (netlist_cells + added_cells + taps + macros) / core
-    ok = abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE
+    try:
+        target = 100.0 * float(values["target_utilization"])
+    except (KeyError, ValueError):
+        report.item("utilization", False, "target_utilization missing from the settings")
+        return starting
+    ok = abs(starting - target) <= UTILIZATION_TOLERANCE
     report.item("utilization", ok, f"netlist cells and macros {starting:.1f} % of the {core:.0f} um2 core "
-                f"against {UTILIZATION:g} +- {UTILIZATION_TOLERANCE:g}; with taps and added cells {now:.1f} %")
+                f"against {target:g} +- {UTILIZATION_TOLERANCE:g}; with taps and added cells {now:.1f} %")
     return starting
 
 
@@ -220,11 +271,11 @@ def check_halos(report, design, library, boxes):
     report.item("halo", not inside, text)
 
 
-def check_pin_channels(report, design, library, boxes):
-    depth = round(PIN_CHANNEL * design.units)
+def check_pin_channels(report, design, library, boxes, depths):
     core = design.core_box(library)
     blocked = []
     for component, macro, (x0, y0, x1, y1) in boxes:
+        depth = round((depths[component.master] - POSITION_TOLERANCE) * design.units)
         edge = pin_edge(macro)
         edge = MIRROR[component.orient].get(edge, edge)
         channel = {"west": (x0 - depth, y0, x0, y1), "east": (x1, y0, x1 + depth, y1),
@@ -233,10 +284,75 @@ def check_pin_channels(report, design, library, boxes):
         outside = channel[0] < core[0] or channel[1] < core[1] or channel[2] > core[2] or channel[3] > core[3]
         if others or outside:
             blocked.append(f"{component.name} ({edge}: {' '.join(others) if others else 'core edge'})")
-    text = f"{PIN_CHANNEL:g} um in front of {len(boxes)} pin edges"
+    text = f"{', '.join(f'{depth:g} um' for depth in sorted(set(depths.values())))} in front of {len(boxes)} pin edges"
     if blocked:
         text += ", blocked: " + ", ".join(blocked[:3])
     report.item("pin channel", not blocked, text)
+
+
+# MACRO POSITIONS
+# The plan's placement rules, with the level's figures: bank b straight above bank b + 4, the bank pairs
+# the settings' gap apart, the survivors' east edge the egress strip from the core's, in the decoder band
+# or east of the bank block by the survivor_site setting, and the corner-turn column's centre at its
+# share of the core width.
+def check_macro_positions(report, design, library, boxes, values):
+    units = design.units
+    cx0, cy0, cx1, cy1 = (value / units for value in design.core_box(library))
+    placed = {component.name: tuple(value / units for value in box) for component, _, box in boxes}
+    problems = []
+
+    def find(pattern):
+        names = sorted(name for name in placed if fnmatch.fnmatchcase(name, pattern))
+        if not names:
+            problems.append(f"no macro {pattern}")
+        return names
+
+    try:
+        depths = channel_depths(values["pin_channels"])
+        gap = float(values["bank_pair_gap"])
+        site = values["survivor_site"]
+        strip = float(values["egress_strip"])
+        centre = float(values["column_centre"])
+    except (KeyError, ValueError):
+        report.item("macro positions", False, "position settings missing")
+        return
+    banks = {int(re.search(r"u_bank(\d+)", name).group(1)): placed[name] for name in find("*u_bank*")}
+    for bank in range(4):
+        north, south = banks.get(bank), banks.get(bank + 4)
+        if north is None or south is None:
+            problems.append(f"bank pair {bank}/{bank + 4} incomplete")
+            continue
+        if abs(north[0] - south[0]) > POSITION_TOLERANCE or north[1] < south[3]:
+            problems.append(f"bank {bank} is not straight above bank {bank + 4}")
+    if len(banks) == 8:
+        # Pairs are 0-1 and 2-3 in the north row; the gap lies between bank 1 and bank 2.
+        pair_gap = banks[2][0] - banks[1][2]
+        if abs(pair_gap - gap) > POSITION_TOLERANCE:
+            problems.append(f"bank pairs {pair_gap:.2f} um apart, not {gap:g}")
+    survivors = [placed[name] for name in find("*u_surv*")]
+    if survivors and banks:
+        east = max(survivor[2] for survivor in survivors)
+        if abs(east - (cx1 - strip)) > POSITION_TOLERANCE:
+            problems.append(f"survivors' east edge {cx1 - east:.2f} um from the core's, not {strip:g}")
+        south_top = max(banks[bank][3] for bank in range(4, 8) if bank in banks)
+        north_bottom = min(banks[bank][1] for bank in range(4) if bank in banks)
+        block_east = max(box[2] for box in banks.values())
+        middle = (min(survivor[1] for survivor in survivors) + max(survivor[3] for survivor in survivors)) / 2
+        west = min(survivor[0] for survivor in survivors)
+        if site == "band" and not south_top < middle < north_bottom:
+            problems.append("survivors not in the decoder band")
+        if site == "east" and west < block_east + depths["fakeram7_128x64"] - POSITION_TOLERANCE:
+            problems.append(f"survivors {west - block_east:.2f} um east of the bank block, less than their channel")
+    column = [placed[name] for name in find("*u_corner_turn*")]
+    if column:
+        middle = (min(box[0] for box in column) + max(box[2] for box in column)) / 2
+        if abs(middle - (cx0 + centre * (cx1 - cx0))) > POSITION_TOLERANCE:
+            problems.append(f"corner-turn column at {(middle - cx0) / (cx1 - cx0):.4f} of the core width, "
+                            f"not {centre:g}")
+    text = f"banks, survivors ({site}) and corner-turn column"
+    if problems:
+        text += ": " + ", ".join(problems[:4])
+    report.item("macro positions", not problems, text)
 
 
 # SRAM CLOCK GATES
@@ -320,6 +436,27 @@ def check_pin_sides(report, design):
     report.item("pin sides", not wrong, text)
 
 
+def check_north_window(report, design, library, values):
+    try:
+        share0, share1 = numbers(values["north_window"])
+    except (KeyError, ValueError):
+        report.item("north window", False, "north_window missing from the settings")
+        return
+    cx0, _, cx1, _ = design.core_box(library)
+    outside = []
+    found = 0
+    for port in design.ports.values():
+        if port.name not in NORTH_PINS or port.placed is None:
+            continue
+        found += 1
+        where = (port.placed[0][0] - cx0) / (cx1 - cx0)
+        if not share0 - 0.005 <= where <= share1 + 0.005:
+            outside.append(f"{port.name} at {where:.3f}")
+    ok = found == len(NORTH_PINS) and not outside
+    report.item("north window", ok, f"{found} of {len(NORTH_PINS)} pins within {share0:g} to {share1:g} of the "
+                f"core width" + (": " + ", ".join(outside) if outside else ""))
+
+
 # LAYERS
 def check_layers(report, design, stage):
     top = layer_number(TOP_SIGNAL_LAYER)
@@ -398,9 +535,10 @@ def spare_tiles(design, library, values, boxes):
     rows = max(1, round((cy1 - cy0) / tile))
     width, height = (cx1 - cx0) / columns, (cy1 - cy0) / rows
     halo = round(HALO * design.units)
-    depth = round(float(values["pin_channel"]) * design.units)
+    depths = channel_depths(values["pin_channels"])
     zones = []
     for component, macro, (x0, y0, x1, y1) in boxes:
+        depth = round(depths[component.master] * design.units)
         zones.append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
         edge = MIRROR[component.orient].get(pin_edge(macro), pin_edge(macro))
         zones.append({"west": (x0 - depth, y0, x0, y1), "east": (x1, y0, x1 + depth, y1),
@@ -511,9 +649,10 @@ def main():
     parser = design_files.CheckParser(NAME, description="Floorplan, pin, layer and scan targets on a DEF.")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the floorplan or a later stage")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
-    parser.add_argument("--settings", help="the flow's settings file")
+    parser.add_argument("--settings", action="append", default=[],
+                        help="the flow's settings file, then the level's overlay; later files win")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
-                        help="a setting's value, where the file lacks it")
+                        help="a setting's value, where the file lacks it; a list's words apart by commas")
     parser.add_argument("--no-scan", action="store_true", help="the stage comes before scan stitching")
     parser.add_argument("--spares-in-use", action="store_true",
                         help="a metal-only change may use spares: one whose output is loaded needs an input off its tie")
@@ -530,21 +669,30 @@ def main():
         report.item("settings", False, "neither --settings nor --set given")
     else:
         values = read_settings(args.settings, args.set)
-        check_settings(report, values, args.settings or "--set")
+        check_settings(report, values, " and ".join(args.settings) or "--set")
     spare_prefix = values.get("spare_prefix", "spare_")
-    check_outline(report, design)
-    utilization = check_utilization(report, design, library, spare_prefix)
+    check_outline(report, design, values)
+    utilization = check_utilization(report, design, library, spare_prefix, values)
     boxes = check_macros(report, design, library)
+    try:
+        depths = channel_depths(values.get("pin_channels", ""))
+    except ValueError:
+        depths = None
     if boxes:
         check_halos(report, design, library, boxes)
-        check_pin_channels(report, design, library, boxes)
-        if all(key in values for key in ("spare_prefix", "spare_tile", "spare_min_free", "pin_channel")):
+        if depths:
+            check_pin_channels(report, design, library, boxes, depths)
+        else:
+            report.item("pin channel", False, "pin_channels missing from the settings")
+        check_macro_positions(report, design, library, boxes, values)
+        if depths and all(key in values for key in ("spare_prefix", "spare_tile", "spare_min_free")):
             check_spares(report, design, library, values, boxes, required=not args.no_scan, used=args.spares_in_use)
         else:
             report.item("spare cells", False, "spare settings missing")
     if boxes and stage != "floorplan":
         check_macro_gates(report, design, library, boxes)
     check_pin_sides(report, design)
+    check_north_window(report, design, library, values)
     check_layers(report, design, stage)
     check_scan(report, design, library, required=not args.no_scan, spare_prefix=spare_prefix)
 

@@ -82,12 +82,26 @@ expect "hold_buffers four hold cells" FAIL "hold cells over 10 % of cell area" \
     checks/hold_buffers.py --def tests/checks/hold_buffers/hold_heavy.def $cells
 
 # FLOORPLAN
-settings="--set target_utilization=0.50 --set aspect_ratio=1.25 --set macro_halo=2.0 --set pin_channel=10.0
+# The test floorplan's own figures: a core of 129.6 x 102.6 um, the survivors between the bank rows with
+# their east edge 103.58 um from the core's, and the corner-turn column's centre at 0.128202 of the width.
+settings="--set target_utilization=0.50 --set aspect_ratio=1.25 --set core_margin=2.7 --set frozen_core=129.6,102.6
+ --set macro_halo=2.0 --set pin_channels=fakeram_256x64,10,fakeram7_128x64,8,fakeram7_64x28,8
+ --set bank_pair_gap=6.0 --set survivor_site=band --set egress_strip=103.58 --set column_centre=0.128202
+ --set north_window=0.25,0.35
  --set signal_layers=M2-M7 --set clock_layers=M4-M7 --set scan_core_chains=15 --set scan_fe_chain=15
  --set spare_prefix=spare_ --set spare_tile=40 --set spare_min_free=0.5"
 expect "floorplan good" PASS "floorplan" checks/floorplan.py --def $floorplan $cells $macros $settings
 expect "floorplan halo setting" FAIL "macro halo: macro_halo = 1.0" \
     checks/floorplan.py --def $floorplan $cells $macros $settings --set macro_halo=1.0
+# The same floorplan held to another level's figures: the utilization, core and column position of the
+# compact's settings.
+expect "floorplan held to other figures" FAIL "floorplan 50.4 die, utilization, macro positions" \
+    checks/floorplan.py --def $floorplan $cells $macros $settings --set target_utilization=0.60 \
+    --set frozen_core=165.834,132.84 --set column_centre=0.14
+edit $floorplan 's/^\(- u_corner_turn.u_ram_a0.u_macro fakeram7_64x28 + FIXED\) ( 12000 4000 )/\1 ( 17000 4000 )/' \
+    "$work/column.def"
+expect "floorplan corner-turn macro moved" FAIL "corner-turn column at" \
+    checks/floorplan.py --def "$work/column.def" $cells $macros $settings
 # Bank 0 turned by 90 degrees.
 edit $floorplan 's/^\(- u_deinterleaver.u_bank0.u_macro .*\) FN ;$/\1 E ;/' "$work/turned.def"
 expect "floorplan turned macro" FAIL "u_deinterleaver.u_bank0.u_macro E" \

@@ -81,6 +81,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # MACRO PLACEMENT
 proc snap_x {x} { expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width} }
 proc snap_y {y} { expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height + 1e-6) * $::row_height} }
+proc row_above {y} { expr {$::core_y0 + ceil(($y - $::core_y0) / $::row_height - 1e-6) * $::row_height} }
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -101,7 +102,9 @@ proc pins_on_track {inst} {
     }
     return 1
 }
-proc place_at {pattern x y orientation} {
+# A macro stacked on the one below it (rows_tried 0 to 8) moves only upward, so the two cannot overlap.
+# Returns the macro's top edge.
+proc place_at {pattern x y orientation {rows_tried {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8}}} {
     set insts [get_cells $pattern]
     if {[llength $insts] != 1} { error "macro $pattern matches [llength $insts] instances" }
     set name [get_full_name $insts]
@@ -109,72 +112,137 @@ proc place_at {pattern x y orientation} {
     set height [lindex [master_size [[$inst getMaster] getName]] 1]
     set x [snap_x $x]
     set y [snap_y $y]
-    foreach rows {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+    foreach rows $rows_tried {
         set trial [expr {$y + $rows * $::row_height}]
         if {$trial < $::core_y0 - 1e-6 || $trial + $height > $::core_y1 + 1e-6} continue
         $inst setPlacementStatus PLACED
         place_macro -macro_name $name -location [list $x $trial] -orientation $orientation -exact
-        if {[pins_on_track $inst]} { return }
+        if {[pins_on_track $inst]} { return [expr {$trial + $height}] }
     }
     error "macro $name has no row near y $y with its pins on the M4 tracks"
 }
 
-# With that core the bank block takes 4 x 16.72 + 2 x 10 + 6 = 92.9 um of the east side, and the two
-# bank rows of 42 um leave a decoder band of 59.9 um, which holds the survivor column (2 x 21.6 + 3 um)
-# with its halos. The corner-turn column (4 x 6 + 3 x 3 = 33 um) stands at 40% of the width, between
-# the mixer in the west third and the tone units that follow it.
-
-# Deinterleaver banks, east. The decoder reads banks b and b+4 in the same cycle, so bank b sits in the
-# north row straight above bank b+4 in the south row, with both read ports at the inner ends of their
-# pin edges. Each pair mirrors about a shared pin channel; the rows lie flush with the core's north and
-# south edges so that no short rows are left outside them.
+# Pin channel depth by macro class, and the placed box of a macro in um.
+set bank_channel [dict get $pin_channels fakeram_256x64]
+set survivor_channel [dict get $pin_channels fakeram7_128x64]
+set corner_channel [dict get $pin_channels fakeram7_64x28]
+proc placed_box {pattern} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells $pattern]]]
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}
 lassign [master_size fakeram_256x64] bank_width bank_height
-set bank_block [expr {4 * $bank_width + 2 * $pin_channel + $bank_pair_gap}]
-set bank_x0 [expr {$core_x1 - $bank_block}]
-set north_y [expr {$core_y1 - $bank_height}]
-set south_y $core_y0
-set channels {}
-for {set pair 0} {$pair < 2} {incr pair} {
-    set left_x [expr {$bank_x0 + $pair * (2 * $bank_width + $pin_channel + $bank_pair_gap)}]
-    set right_x [expr {$left_x + $bank_width + $pin_channel}]
-    set north_left [expr {2 * $pair}]
-    set north_right [expr {2 * $pair + 1}]
-    place_at "u_deinterleaver.u_bank${north_left}.u_macro" $left_x $north_y MY
-    place_at "u_deinterleaver.u_bank${north_right}.u_macro" $right_x $north_y R0
-    place_at "u_deinterleaver.u_bank[expr {$north_left + 4}].u_macro" $left_x $south_y R180
-    place_at "u_deinterleaver.u_bank[expr {$north_right + 4}].u_macro" $right_x $south_y MX
-    lappend channels [list [expr {$left_x + $bank_width + $macro_halo}] $north_y [expr {$right_x - $macro_halo}] $core_y1]
-    lappend channels [list [expr {$left_x + $bank_width + $macro_halo}] $south_y [expr {$right_x - $macro_halo}] [expr {$south_y + $bank_height}]]
-}
-
-# Survivor SRAMs, in the decoder band between the bank rows. They stand in a column near the east edge
-# with their pins facing west to the ACS array, leaving a strip at the east pins for egress.
 lassign [master_size fakeram7_128x64] survivor_width survivor_height
-set band_y0 [expr {$south_y + $bank_height + $macro_halo}]
-set band_y1 [expr {$north_y - $macro_halo}]
-set egress_strip 12.0
-set survivor_x [expr {$core_x1 - $egress_strip - $survivor_width}]
-set survivor_y0 [expr {($band_y0 + $band_y1) / 2 - $survivor_height - $survivor_gap / 2}]
-if {$band_y1 - $band_y0 < 2 * $survivor_height + $survivor_gap + 2 * $macro_halo} {
-    error "decoder band of [expr {$band_y1 - $band_y0}] um cannot hold the survivor column"
-}
-place_at u_viterbi.u_surv0.u_macro $survivor_x $survivor_y0 R0
-place_at u_viterbi.u_surv1.u_macro $survivor_x [expr {$survivor_y0 + $survivor_height + $survivor_gap}] MX
-lappend channels [list [expr {$survivor_x - $pin_channel}] $survivor_y0 [expr {$survivor_x - $macro_halo}] \
-    [expr {$survivor_y0 + 2 * $survivor_height + $survivor_gap}]]
-
-# Corner-turn SRAMs, centre. One column, pins west toward the mixer; lanes A and B each keep their ping
-# and pong macros together, and R0 under MX puts both read ports of a lane next to each other.
 lassign [master_size fakeram7_64x28] corner_width corner_height
+set bank_block [expr {4 * $bank_width + 2 * $bank_channel + $bank_pair_gap}]
+set survivor_x [expr {$core_x1 - $egress_strip - $survivor_width}]
+set channels {}
+
+# Deinterleaver banks. The decoder reads banks b and b+4 in the same cycle, so bank b sits in the north
+# row straight above bank b+4 in the south row, with both read ports at the inner ends of their pin
+# edges. Each pair mirrors about a shared pin channel; the rows lie at the core's north and south edges,
+# moved inward by whole rows only as far as their pins need to reach the M4 tracks.
+proc place_banks {bank_x0 north_y south_y} {
+    for {set pair 0} {$pair < 2} {incr pair} {
+        set left_x [expr {$bank_x0 + $pair * (2 * $::bank_width + $::bank_channel + $::bank_pair_gap)}]
+        set right_x [expr {$left_x + $::bank_width + $::bank_channel}]
+        set north_left [expr {2 * $pair}]
+        set north_right [expr {2 * $pair + 1}]
+        place_at "u_deinterleaver.u_bank${north_left}.u_macro" $left_x $north_y MY
+        place_at "u_deinterleaver.u_bank${north_right}.u_macro" $right_x $north_y R0
+        place_at "u_deinterleaver.u_bank[expr {$north_left + 4}].u_macro" $left_x $south_y R180
+        place_at "u_deinterleaver.u_bank[expr {$north_right + 4}].u_macro" $right_x $south_y MX
+        lappend channel_x [list [expr {$left_x + $::bank_width + $::macro_halo}] [expr {$right_x - $::macro_halo}]]
+    }
+    return $channel_x
+}
+
+if {$survivor_site eq "band"} {
+    # THE BASE'S PLAN (releases 1.0 to 2.0)
+    # With the base's core the bank block takes 4 x 16.72 + 2 x 10 + 6 = 92.9 um of the east side, and
+    # the two bank rows of 42 um leave a decoder band of 59.9 um, which holds the survivor column
+    # (2 x 21.6 + 3 um) with its halos. The band and channels are counted from the nominal rows.
+    set bank_x0 [expr {$core_x1 - $bank_block}]
+    set north_y [expr {$core_y1 - $bank_height}]
+    set south_y $core_y0
+    foreach span [place_banks $bank_x0 $north_y $south_y] {
+        lassign $span channel_x0 channel_x1
+        lappend channels [list $channel_x0 $north_y $channel_x1 $core_y1]
+        lappend channels [list $channel_x0 $south_y $channel_x1 [expr {$south_y + $bank_height}]]
+    }
+    set band_y0 [expr {$south_y + $bank_height + $macro_halo}]
+    set band_y1 [expr {$north_y - $macro_halo}]
+
+    # Survivor SRAMs, in the decoder band between the bank rows. They stand in a column near the east
+    # edge with their pins facing west to the ACS array, leaving a strip at the east pins for egress.
+    set survivor_y0 [expr {($band_y0 + $band_y1) / 2 - $survivor_height - $survivor_gap / 2}]
+    if {$band_y1 - $band_y0 < 2 * $survivor_height + $survivor_gap + 2 * $macro_halo} {
+        error "decoder band of [expr {$band_y1 - $band_y0}] um cannot hold the survivor column"
+    }
+    place_at u_viterbi.u_surv0.u_macro $survivor_x $survivor_y0 R0
+    place_at u_viterbi.u_surv1.u_macro $survivor_x [expr {$survivor_y0 + $survivor_height + $survivor_gap}] MX
+    lappend channels [list [expr {$survivor_x - $survivor_channel}] $survivor_y0 [expr {$survivor_x - $macro_halo}] \
+        [expr {$survivor_y0 + 2 * $survivor_height + $survivor_gap}]]
+} else {
+    # THE COMPACT'S PLAN (release 3.0)
+    # The band between the bank rows is too low for the survivor column, so the survivors stand east of
+    # the bank block, beside the egress strip, and the bank block moves west by their width, channel and
+    # halo. The band, the channels and the survivors' rows are counted from the banks as placed, after
+    # their move onto the M4 tracks.
+    set bank_x0 [expr {$survivor_x - $survivor_channel - $macro_halo - $bank_block}]
+    set north_y [expr {$core_y1 - $bank_height}]
+    set south_y $core_y0
+    place_banks $bank_x0 $north_y $south_y
+    set north_y 1e9
+    set south_top 0.0
+    foreach bank {0 1 2 3} {
+        set north_y [expr {min($north_y, [lindex [placed_box u_deinterleaver.u_bank$bank.u_macro] 1])}]
+        set south_top [expr {max($south_top, [lindex [placed_box u_deinterleaver.u_bank[expr {$bank + 4}].u_macro] 3])}]
+    }
+    foreach {left right} {0 1 2 3} {
+        set channel_x0 [expr {[lindex [placed_box u_deinterleaver.u_bank$left.u_macro] 2] + $macro_halo}]
+        set channel_x1 [expr {[lindex [placed_box u_deinterleaver.u_bank$right.u_macro] 0] - $macro_halo}]
+        lappend channels [list $channel_x0 $north_y $channel_x1 $core_y1]
+        lappend channels [list $channel_x0 $core_y0 $channel_x1 $south_top]
+    }
+    set band_y0 [expr {$south_top + $macro_halo}]
+    set band_y1 [expr {$north_y - $macro_halo}]
+
+    # Survivor SRAMs, a column centred on the band, pins west to the band's east end; the second stands
+    # on the first and moves only upward.
+    set survivor_y0 [expr {($band_y0 + $band_y1) / 2 - $survivor_height - $survivor_gap / 2}]
+    set top [place_at u_viterbi.u_surv0.u_macro $survivor_x $survivor_y0 R0]
+    set top [place_at u_viterbi.u_surv1.u_macro $survivor_x [row_above [expr {$top + $survivor_gap}]] MX {0 1 2 3 4 5 6 7 8}]
+    lassign [placed_box u_viterbi.u_surv0.u_macro] placed_x survivor_y0
+    lappend channels [list [expr {$placed_x - $survivor_channel}] $survivor_y0 [expr {$placed_x - $macro_halo}] $top]
+}
+puts [format "bank block x %.2f to %.2f um; decoder band y %.2f to %.2f um, %.2f um inside the halos" \
+    $bank_x0 [expr {$bank_x0 + $bank_block}] $band_y0 $band_y1 [expr {$band_y1 - $band_y0}]]
+
+# Corner-turn SRAMs. One column, pins west toward the mixer; lanes A and B each keep their ping and pong
+# macros together, and R0 under MX puts both read ports of a lane next to each other. With no gap the
+# macros are stacked, each on the one below it.
 set column_x [expr {$core_x0 + $column_centre * $core_width - $corner_width / 2}]
 set column_height [expr {4 * $corner_height + 3 * $column_gap}]
 set column_y [expr {$core_y0 + ($core_height - $column_height) / 2}]
 set slot 0
+set top $column_y
 foreach {name orientation} {u_ram_b1 R0 u_ram_b0 MX u_ram_a1 R0 u_ram_a0 MX} {
-    place_at "u_corner_turn.${name}.u_macro" $column_x [expr {$column_y + $slot * ($corner_height + $column_gap)}] $orientation
+    if {$column_gap > 0} {
+        place_at "u_corner_turn.${name}.u_macro" $column_x [expr {$column_y + $slot * ($corner_height + $column_gap)}] $orientation
+    } else {
+        set top [place_at "u_corner_turn.${name}.u_macro" $column_x [row_above $top] $orientation {0 1 2 3 4 5 6 7 8}]
+    }
     incr slot
 }
-lappend channels [list [expr {$column_x - $pin_channel}] $column_y [expr {$column_x - $macro_halo}] [expr {$column_y + $column_height}]]
+if {$column_gap > 0} {
+    lappend channels [list [expr {$column_x - $corner_channel}] $column_y [expr {$column_x - $macro_halo}] [expr {$column_y + $column_height}]]
+} else {
+    lassign [placed_box u_corner_turn.u_ram_b1.u_macro] placed_x placed_y
+    lappend channels [list [expr {$placed_x - $corner_channel}] $placed_y [expr {$placed_x - $macro_halo}] $top]
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
@@ -188,22 +256,81 @@ foreach channel $channels {
 }
 
 # ACS REGION
-# The ACS array fills the decoder band west of the survivor channel, between the two read ports of each
-# bank pair.
+# The ACS array is fenced in the decoder band next to the survivor channel, between the two read ports of
+# each bank pair. Its registers and clock gates carry its name; synthesis leaves its logic unnamed, so with
+# acs_logic set the fence also takes every combinational cell whose loads all lie in the array, found by
+# walking back from the registers' inputs. With acs_fill empty the fence takes the whole band west of
+# that channel; otherwise it is cut to the width at which its cells fill it to acs_fill, and the rest of
+# the band is left to the other cells.
+set members {}
+set in_array [dict create]
+foreach inst [$block getInsts] {
+    if {[string match "u_viterbi.u_acs_array*" [$inst getName]]} {
+        lappend members $inst
+        dict set in_array [$inst getName] 1
+    }
+}
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]]}
+}
+# The cells that drive an instance's signal inputs.
+proc input_drivers {inst} {
+    set drivers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { lappend drivers [$other getInst] }
+        }
+    }
+    return $drivers
+}
+if {$acs_logic} {
+    set queue {}
+    foreach inst $members { lappend queue {*}[input_drivers $inst] }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue inst]
+        if {[dict exists $in_array [$inst getName]] || ![is_logic $inst]} continue
+        set loads 0
+        set outside 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]] > 0} { incr outside }
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal]} {
+                    incr loads
+                    if {![dict exists $in_array [[$other getInst] getName]]} { incr outside }
+                }
+            }
+        }
+        if {$loads == 0 || $outside > 0} continue
+        lappend members $inst
+        dict set in_array [$inst getName] 1
+        lappend queue {*}[input_drivers $inst]
+    }
+}
+set member_area 0.0
+foreach inst $members {
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
 set acs_x0 [expr {$bank_x0 + $macro_halo}]
-set acs_x1 [expr {$survivor_x - $pin_channel - $macro_halo}]
+set acs_x1 [expr {$survivor_x - $survivor_channel - $macro_halo}]
+if {$acs_fill ne ""} {
+    set acs_width [expr {$member_area / $acs_fill / ($band_y1 - $band_y0)}]
+    set acs_x0 [expr {max($acs_x0, [snap_x [expr {$acs_x1 - $acs_width}]])}]
+}
 set region [odb::dbRegion_create $block acs_region]
 odb::dbBox_create $region [expr {round($acs_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
     [expr {round($acs_x1 * $dbu)}] [expr {round($band_y1 * $dbu)}]
 set group [odb::dbGroup_create $region acs_array]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match "u_viterbi.u_acs_array*" [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-puts "ACS region: $members cells in [format %.1f [expr {($acs_x1 - $acs_x0) * ($band_y1 - $band_y0)}]] um2"
+foreach inst $members { $group addInst $inst }
+puts [format "ACS region: %d cells of %.1f um2 in %.1f um2" [llength $members] $member_area \
+    [expr {($acs_x1 - $acs_x0) * ($band_y1 - $band_y0)}]]
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -215,8 +342,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set west_y0 [expr {$core_y0 + 0.3 * $core_height}]
 set west_y1 [expr {$core_y0 + 0.7 * $core_height}]
 set_io_pin_constraint -pin_names {fe_clk in_valid in_hdr in_data[*] in_ready} -region "left:$west_y0-$west_y1"
-set north_x0 [expr {$core_x0 + 0.38 * $core_width}]
-set north_x1 [expr {$core_x0 + 0.46 * $core_width}]
+lassign $north_window north_share0 north_share1
+set north_x0 [expr {$core_x0 + $north_share0 * $core_width}]
+set north_x1 [expr {$core_x0 + $north_share1 * $core_width}]
 set_io_pin_constraint -pin_names {core_clk core_rst_n} -region "top:$north_x0-$north_x1"
 set_io_pin_constraint -pin_names {out_valid out_last out_status out_data[*] out_ready} -region "right:$band_y0-$band_y1"
 set south_x1 [expr {$bank_x0 - 4.0}]

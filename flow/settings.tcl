@@ -31,11 +31,17 @@ set core_margin 2.7             ;# die edge to core, ten rows
 set frozen_core {179.766 143.91}   ;# frozen at RTL freeze, see the plan
 set macro_halo 2.0
 set macro_pin_tracks {0.012 0.048}   ;# offset and pitch of the M4 tracks that the SRAM pins sit on
-set pin_channel 10.0            ;# shared by the two pin edges of a mirrored pair
+# Depth of the pin channel in front of each macro class's pin edge; a bank pair shares one.
+set pin_channels {fakeram_256x64 10.0 fakeram7_128x64 10.0 fakeram7_64x28 10.0}
+set survivor_site band          ;# survivor column in the decoder band, or east of the bank block
 set bank_pair_gap 6.0           ;# back to back, halos and a strip for routing
 set column_centre 0.40          ;# 64x28 column, share of the core width from the west edge
 set column_gap 3.0              ;# between the 64x28 macros
 set survivor_gap 3.0
+set egress_strip 12.0           ;# east of the survivors, for the egress registers at the east pins
+set acs_logic 0                 ;# the ACS fence takes the array's registers and clock gates only
+set acs_fill {}                 ;# the ACS fence's fill by its own cells; empty, the whole band
+set north_window {0.38 0.46}    ;# core_clk and core_rst_n, shares of the core width from the west edge
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25             ;# taps every 25 um keep every cell within 30 um of one
 
@@ -122,8 +128,8 @@ set views_sdc constraints/views.sdc
 # places the pins itself.
 set fixed_pins flow/pins.lef
 
-# SPEED GRADE
-# A speed grade's build (make's GRADE, passed as FLOW_GRADE) takes this flow with the grade's own
+# GRADES AND OUTLINES
+# A speed grade's or outline's build (make's GRADE, passed as FLOW_GRADE) takes this flow with its own
 # settings on top: flow/GRADE.tcl.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "base"} {
     source flow/$::env(FLOW_GRADE).tcl

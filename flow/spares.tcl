@@ -139,7 +139,11 @@ proc place_spare_cells {} {
                         lassign $span f0 f1
                         set x [expr {min(max($centre_x - $width / 2, $f0), $f1 - $width)}]
                         set x [expr {$core_x0 + ceil(($x - $core_x0) / $::site_width - 1e-6) * $::site_width}]
-                        if {$x + $width > $f1 + 1e-6} continue
+                        # A span that ends between sites takes the cell one site further west.
+                        if {$x + $width > $f1 + 1e-6} {
+                            set x [expr {$core_x0 + floor(($f1 - $width - $core_x0) / $::site_width + 1e-6) * $::site_width}]
+                            if {$x < $f0 - 1e-6} continue
+                        }
                         set distance [expr {hypot($x + $width / 2 - $centre_x, $y0 + $::row_height / 2 - $centre_y)}]
                         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $x $y0 $orient] }
                     }

@@ -3,7 +3,7 @@ source flow/common.tcl
 
 # HAND-OFF VIEWS
 # Each session writes one view of one stepping's routed database:
-#   VIEW_STEPPING  base, flight or fast; names the libraries and picks
+#   VIEW_STEPPING  base, flight, fast, compact or compact_flight; names the libraries and picks
 #                  the mode files (the grade's come from its settings, flow/fast.tcl)
 #   VIEW_CORNER    ss, tt or ff
 #   VIEW_MODE      empty for the Liberty of the corner (and the LEF abstract at ss), or func or shift for
@@ -45,7 +45,7 @@ if {$mode eq ""} {
     # The mode's sign-off constraints, with the port budgets resolved against this layout's clock arrivals.
     # The flight file reads the base mode file named by flight_base_sdc and adds the flight margins.
     set mode_sdc [dict get $mode_sdcs $mode]
-    if {$stepping eq "flight"} {
+    if {[string match *flight $stepping]} {
         set ::flight_base_sdc $mode_sdc
         read_sdc constraints/flight.sdc
     } else {
