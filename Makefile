@@ -328,7 +328,7 @@ checks:
 	python3 checks/hold_buffers.py --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) || failed=1; \
 	checks/scan_shift.sh --netlist $(CHECK_BUILD)/5_final.v $(CHECK_LEFS) $(CHECK_MODELS) \
 		--work $(CHECK_BUILD)/scan_shift || failed=1; \
-	python3 checks/views.py --views $(CHECK_BUILD)/views $(CHECK_PINS) || failed=1; \
+	python3 checks/views.py --views $(CHECK_BUILD)/views $(CHECK_PINS) $(CHECK_SETTINGS) || failed=1; \
 	[ $$failed -eq 0 ]
 
 # CI

@@ -188,32 +188,38 @@ views_copy() {
     mkdir -p "$work/$1"
     cp -R views/base/. "$work/$1/"
 }
-expect "views good" PASS "views" checks/views.py --views views/base
+expect "views good" PASS "views" checks/views.py --settings flow/settings.tcl --views views/base
+# The compact's committed views against its own settings, and against the base's alone, whose die they
+# do not have.
+expect "views compact" PASS "views" \
+    checks/views.py --settings flow/settings.tcl --settings flow/compact.tcl --views views/compact
+expect "views compact held to the base's die" FAIL "lef size: 171.234 x 138.24 um, plan 185.166 x 149.31" \
+    checks/views.py --settings flow/settings.tcl --views views/compact
 # in_valid's pin taken from M4 to M5 on the west edge.
 views_copy views_layer
 edit views/base/saimaa_demod.lef '/PIN in_valid/,/END in_valid/s/LAYER M4 ;/LAYER M5 ;/' \
     "$work/views_layer/saimaa_demod.lef"
-expect "views pin layer" FAIL "in_valid (M5 at 0," checks/views.py --views "$work/views_layer"
+expect "views pin layer" FAIL "in_valid (M5 at 0," checks/views.py --settings flow/settings.tcl --views "$work/views_layer"
 # The SS model handed off as the FF one.
 views_copy views_corners
 cp views/base/saimaa_demod_ss.lib "$work/views_corners/saimaa_demod_ff.lib"
-expect "views FF not faster" FAIL "ff faster than ss" checks/views.py --views "$work/views_corners"
+expect "views FF not faster" FAIL "ff faster than ss" checks/views.py --settings flow/settings.tcl --views "$work/views_corners"
 # out_valid's output budget raised from 555 to 1000 ps, past what its clock-to-output leaves.
 views_copy views_budget
 edit views/base/saimaa_demod_func.sdc '/get_ports {out_valid}/s/^set_output_delay 555.0000 /set_output_delay 1000.0000 /' \
     "$work/views_budget/saimaa_demod_func.sdc"
-expect "views output budget" FAIL "egress ou ss" checks/views.py --views "$work/views_budget"
+expect "views output budget" FAIL "egress ou ss" checks/views.py --settings flow/settings.tcl --views "$work/views_budget"
 # The TT model missing.
 views_copy views_missing
 rm "$work/views_missing/saimaa_demod_tt.lib"
-expect "views missing corner" FAIL "saimaa_demod_tt.lib" checks/views.py --views "$work/views_missing"
+expect "views missing corner" FAIL "saimaa_demod_tt.lib" checks/views.py --settings flow/settings.tcl --views "$work/views_missing"
 # in_valid's pin moved two tracks north along its edge, against the base's abstract that a grade must
 # keep; the edge and layer checks pass it.
 views_copy views_moved
 edit views/base/saimaa_demod.lef '/PIN in_valid/,/END in_valid/s/RECT  0 100.032 0.084 100.056 ;/RECT  0 100.128 0.084 100.152 ;/' \
     "$work/views_moved/saimaa_demod.lef"
 expect "views pin moved" FAIL "pins differ from views/base/saimaa_demod.lef: in_valid" \
-    checks/views.py --views "$work/views_moved" --pins-as views/base/saimaa_demod.lef
+    checks/views.py --settings flow/settings.tcl --views "$work/views_moved" --pins-as views/base/saimaa_demod.lef
 
 # GRADE DESIGN DESCRIPTION
 grade="--base design.json --limits signoff/saimaa_demod_fast.limits.toml"

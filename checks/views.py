@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Reads a stepping's hand-off views as chip integration would and holds them to the plan.
 
-The LEF abstract: the block's size, each signal pin on its edge and layer, clock pins marked as clocks,
+The LEF abstract: the block's size against the level's settings (its frozen core and margin), each signal pin on its edge and layer, clock pins marked as clocks,
 the supply pins on M9; with --pins-as, every pin's layer and shapes as in another abstract, for a grade
 that must replace that one in the chip top. The Liberty models at SS, TT and FF: every port has its arcs, FF is faster than TT
 and TT than SS, the insertion delay meets its limit, and each port's arcs leave a margin against the
@@ -15,7 +15,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import design_files  # noqa: E402
 from design_files import CheckError  # noqa: E402
-from floorplan import PIN_SIDES, SUPPLY_PIN_LAYER  # noqa: E402
+from floorplan import PIN_SIDES, SUPPLY_PIN_LAYER, numbers, read_settings  # noqa: E402
 
 NAME = "views"
 DESIGN = "saimaa_demod"
@@ -23,7 +23,7 @@ CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 
 # PLAN
-DIE = (185.166, 149.31)
+# The die comes from the level's settings (flow/settings.tcl with the level's overlay).
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 CLOCKS = ("core_clk", "fe_clk")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -291,13 +291,23 @@ class Report:
             self.failures.append(f"{label}: {text}")
 
 
-def check_lef(report, path):
+def planned_die(settings):
+    values = read_settings(settings, [])
+    try:
+        width, height = numbers(values["frozen_core"])
+        margin = float(values["core_margin"])
+    except (KeyError, ValueError):
+        raise CheckError(f"frozen_core or core_margin not found in {' and '.join(settings)}")
+    return width + 2 * margin, height + 2 * margin
+
+
+def check_lef(report, path, die):
     library = design_files.read_lefs([path])
     if DESIGN not in library.macros:
         raise CheckError(f"{path}: no macro {DESIGN}")
     block = library.macros[DESIGN]
-    size_ok = all(abs(got - want) < EDGE_TOLERANCE for got, want in zip((block.width, block.height), DIE))
-    report.item("lef size", size_ok, f"{block.width:g} x {block.height:g} um, plan {DIE[0]:g} x {DIE[1]:g}")
+    size_ok = all(abs(got - want) < EDGE_TOLERANCE for got, want in zip((block.width, block.height), die))
+    report.item("lef size", size_ok, f"{block.width:g} x {block.height:g} um, plan {die[0]:g} x {die[1]:g}")
     wrong = []
     counts = {}
     for name, pin in sorted(block.pins.items()):
@@ -406,11 +416,13 @@ def main():
     parser.add_argument("--views", required=True, help="a stepping's views folder")
     parser.add_argument("--stepping", default="", help="name printed with the figures")
     parser.add_argument("--pins-as", default="", help="an abstract whose pins these must equal")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="the flow's settings file, then the level's overlay; later files win")
     options = parser.parse_args()
     folder = Path(options.views)
     report = Report()
 
-    lef_pins = check_lef(report, folder / f"{DESIGN}.lef")
+    lef_pins = check_lef(report, folder / f"{DESIGN}.lef", planned_die(options.settings))
     if options.pins_as:
         check_same_pins(report, folder / f"{DESIGN}.lef", options.pins_as)
     models = {corner: Model(folder / f"{DESIGN}_{corner}.lib") for corner in CORNERS}

@@ -8,9 +8,10 @@ run that covers it. R11 was found later, while the interface was written, and
 was reviewed the same way. R12 and R13 come from a second reading of the plan
 against the requirements after the RTL was written, and each was run on the
 RTL of that time, where both failed. R14 to R18 come from the review of the
-plan for release 1.2 (spare cells and the header check revision), and R19 to
+plan for release 1.2 (spare cells and the header check revision), R19 to
 R22 from the review of the plan for release 2.0 (SRAM clock gating and the
-header check in the RTL). Three more cases from the reading for release 1.2
+header check in the RTL), and R23 to R25 from the review of the plan for
+release 3.0 (the compact outline). Three more cases from the reading for release 1.2
 were already handled; they are listed after the table.
 
 .. list-table::
@@ -203,7 +204,7 @@ were already handled; they are listed after the table.
      - The flight revision's modes read ``constraints/flight.sdc`` over each
        base mode file, as the flight stepping does.
      - ``signoff/saimaa_demod_flight_header_eco.toml`` of release 1.2.1
-       (tag v1.2.1); its sign-off runs timed hold with 10 ps of uncertainty
+       (commit b120c00); its sign-off runs timed hold with 10 ps of uncertainty
    * - R19
      - The register groups' gate cell (ICGx1) gives a 268 ps edge into the
        23 fF of a macro's clock pin at SS, against the 80 ps clock
@@ -257,6 +258,51 @@ were already handled; they are listed after the table.
      - case ``malformed`` on the RTL (bench run
        ``malformed,reset_epoch,header_between,header_inside``) and on the
        synthesized and final netlists (sign-off check gatesim)
+   * - R23
+     - At 60% starting utilization by the first cell estimate (core 164.16 x
+       131.49 um, die goal 23,300 um2), with 8 um channels, the bank-pair gap
+       cut to the halos and the 64x28 macros stacked, the free rows came to
+       11,710 to 11,840 um2 for every survivor place, a fill of 64 to 65%
+       against 63%. With the survivors side by side in the band, the ACS
+       region was about 806 um2 for an array of about 770 um2 of cells
+       before repair.
+     - high
+     - A die goal of 23,700 um2; the core is derived from the 2.0 netlist's
+       measured cells (6,504.5 um2), which at that goal is 60% (165.834 x
+       132.84 um, die 23,671 um2). The side-by-side survivor place is ruled
+       out; the survivors stand east of the bank block, and the ACS fence is
+       chosen from three floorplans laid out and measured.
+     - run r17 (free rows 11,724 um2, fill 63.8% finished, the ACS fence at
+       65.0% of the array's cells, global route without overflow); the
+       floorplan check in CI and in the release run
+   * - R24
+     - The banks move by whole rows until their pins sit on M4 tracks, so at
+       this height the rows cannot sit flush: the north banks drop and the
+       south banks rise, and the band is narrower than 42 x 2 rows would
+       leave, with slivers of rows under the halos.
+     - low
+     - The band, the bank channels, the survivors' rows and the ACS region are
+       counted from the banks as placed; the base keeps its arithmetic.
+     - run r17 (the floorplan's reported band: y 47.24 to 90.88 um, 43.64 um
+       inside the halos)
+   * - R25
+     - The floorplan check held every level to 50% +/- 2 starting utilization
+       and one 8 um pin channel, so the compact at 60% would fail it in the
+       release run; and the survivors east of the bank block move the bank
+       block 37 um west, onto the base's corner-turn column share and under
+       the base's north pin window.
+     - medium
+     - The compact is stated as a derivative with another outline. The check
+       reads each level's utilization, die, channel depth by macro class,
+       macro positions and north pin window from that level's settings, with
+       no base figure written into it. The corner-turn column (0.14 of the
+       width) and the north pin window (0.16 to 0.22) are placed anew for the
+       compact.
+     - ``make check-compact-floorplan`` in CI: the compact's placed design
+       passes against its own settings and fails against the base's (die,
+       utilization, pin channel, macro positions, spare cells, north
+       window); self-test cases "held to other figures" and "corner-turn
+       macro moved"; the check on both compact levels in the release run
 
 Cases found already handled:
 

@@ -181,7 +181,7 @@ its port arcs from the base's by at most 0.1 ps, because the ECO cells sit
 inside the block, off the port paths.
 
 Releases 1.2 and 1.2.1 also had sets for their two header check revisions,
-which rebuild from tag v1.2.1. From release 2.0 the header check is in the
+which rebuild from commit b120c00 (release 1.2.1). From release 2.0 the header check is in the
 RTL and the SRAM clocks are gated inside the block; neither changes a port or
 a pin, and every build's pins are placed from the pin plan taken from release
 1.2.1's base abstract (``flow/pins.lef``), so each abstract's pins equal the

@@ -537,7 +537,222 @@ throughout, so its duties come out lower than these (run s19).
 
 The header check of release 1.2's metal revisions went into the RTL with the
 gates, because a base-layer change must carry the metal fixes made before it.
-The RTL of release 2.0 is commit f99777e (tag ``rtl-2.0``), frozen after run
+The RTL of release 2.0 is commit f99777e, frozen after run
 r15 had shown that the gates fit the tree. A later change needs a reason from
 a report, a review or a failing test.
 
+
+Compact outline (release 3.0)
+-----------------------------
+
+The base was sized at 50% starting utilization, and release 2.0 leaves its
+rows half empty: about 7,600 um2 of placed cells in about 15,100 um2 of free
+rows, with no overflow and +36.5 ps of setup (run s20). The payload processor
+holds sixteen slices, so every um2 of the slice counts sixteen times. Release
+3.0 adds the compact, a derivative of the frozen 2.0 RTL in a smaller outline:
+the same RTL, synthesized netlist, macros, clocks, modes, pin sides and
+layers, and the same timing, power and electrical targets, with the die held
+to at most 23,700 um2 (14% under the base's 27,647 um2). It is built by
+``make GRADE=compact`` with the settings of ``flow/compact.tcl`` over the
+flow's, and it has a flight stepping of its own, the unchanged flight ECO on
+its routed database. The compact has no 1 GHz grade.
+
+The requirements' 50% starting utilization and their outline stay those of
+the three released levels, the base, the flight stepping and the 1 GHz grade,
+whose layouts equal release 2.0's. The compact is a derivative with another
+outline, at 60% starting utilization, and the floorplan check holds it to its
+own settings.
+
+Outline
+~~~~~~~
+
+The 2.0 netlist with its scan flops has 6,504.5 um2 of standard cells at the
+floorplan (the clock gates and the header check added about 270 um2 to the
+1.x netlist's 6,232 um2), and the macros take 6,691.3 um2. The die goal
+leaves a core of at most about 166.0 x 132.8 um at 1.25:1 inside the base's
+2.7 um margin, so the outline is derived at 60%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 165.834 x 132.840 um (22,029 um2), 3,071 sites by 492 rows
+   * - die
+     - 171.234 x 138.240 um (23,671 um2), 2.7 um around the core
+   * - starting utilization
+     - 59.9% at the floorplan (cells 6,504.5 um2, macros 6,691.3 um2)
+
+An estimate of 6,240 um2 of cells had put this core at 59%; with the cells
+as they are it is 60%, and a 59% core (167.2 x 133.8 um, die 24,030 um2)
+would miss the goal. The aspect ratio, the core margin, the supply pins on
+M9, the grid's layers and pitches and the pin sides and layers are the
+base's.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+Blocked core area by item on the compact's floorplan C (run r17), counted
+once each, in the order given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact
+     - base
+   * - macros
+     - 6,689 um2
+     - 6,687 um2
+   * - 2 um halos, outside the macros
+     - 2,356 um2
+     - 2,286 um2
+   * - bank pin channels, beyond the halos
+     - 672 um2 (two channels of 8 um)
+     - 1,008 um2 (10 um)
+   * - survivor pin channel, beyond the halos
+     - 259 um2 (8 um)
+     - 346 um2 (10 um)
+   * - corner-turn pin channel, beyond the halos
+     - 144 um2 (8 um)
+     - 192 um2 (10 um)
+   * - open core
+     - 11,913 um2
+     - 15,364 um2
+
+Each pin channel's depth is derived from its pins and the tracks that reach
+them. The SRAM pins sit on M4 tracks, one pin in six tracks along the pin
+edge, so the horizontal tracks (M2 and M4) that reach the pins are not what
+limits a channel; the vertical fan-out is. Every pin's wire needs a vertical
+track in the channel to reach its cell: M3 gives 27.8 tracks a um and M5
+20.8, less the M5 straps (two 0.12 um straps with their spacing every
+5.4 um, about 1.8 tracks a um), about 46.8 a um, of which the router uses
+70% (layer adjustment 0.3), 32.8 a um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - pins it serves
+     - depth at which each has a vertical track
+     - depth set
+   * - between the two banks of a pair
+     - 2 x 139
+     - 8.5 um
+     - 8 um; the last 6% take M5 over the macros
+   * - west of the survivor column
+     - 2 x 138
+     - 8.4 um
+     - 8 um
+   * - west of the corner-turn column
+     - 4 x 65
+     - 7.9 um
+     - 8 um
+
+No channel comes out narrower than 8 um, the plan's minimum, so all are 8 um.
+The 6 um gap between bank pairs is cut to the two halos (4 um) and the four
+64x28 macros are stacked, each on the next row above the one below that puts
+its pins on the M4 tracks. Halos at the core edge cover no rows and give
+nothing back.
+
+Free rows and fill, by the spare check's tile query (rows outside halos and
+pin channels), on floorplan C:
+
+- free rows 11,724 um2 (the base 15,143 um2), about 2% under the 12,000 um2
+  that had been estimated, because the track-aligned bank rows leave slivers
+  under their halos;
+- placed fill 59.8% at placement (7,011 um2) and 63.8% after the tree and
+  repair (7,483 um2), against about 63%.
+
+Decoder band and macro places
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks are moved by whole rows until their pins sit on M4 tracks, so they
+do not sit flush with the core's edges: in the 492-row core the band between
+the rows runs from y 47.24 to 90.88 um, 43.64 um inside the halos. It cannot
+hold the survivor column (2 x 21.6 um, 3 um apart, with halos 50.2 um), and
+side by side in the band, pins west, the survivors would leave the ACS array
+about 800 um2 for an array of 770 um2 of cells before repair, so that
+placement is ruled out (design review R23). The compact places:
+
+- the survivor column east of the bank block, beside the 12 um egress strip,
+  centred on the band, pins west to the band's east end, with its own 8 um
+  channel;
+- the bank block west of the survivors' channel and halo, from x 42.93 to
+  129.81 um, 37 um west of where the base's rule would put it; bank b stays
+  above bank b + 4;
+- the corner-turn column in the middle of the 38 um strip west of the bank
+  block (its centre at 0.14 of the core width) instead of at the base's 40%,
+  which would put it under the bank block;
+- the north pin window (``core_clk``, ``core_rst_n``) from 0.16 to 0.22 of
+  the core width, at that strip's east end, west of the banks, where the
+  base's 0.38 to 0.46 would put the pins over the north bank row.
+
+The band, the channels and the survivors' rows are counted from the banks as
+placed. The base's floorplan keeps its release 2.0 arithmetic, and its
+layout is unchanged.
+
+ACS region
+~~~~~~~~~~
+
+Synthesis keeps the names of the ACS array's registers and clock gates (712
+cells, 259 um2) but not of its logic. The base fences those 712 cells over
+the whole band west of the survivors. In the compact three fences were laid
+out and judged at placement and global route (run r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - fence
+     - its fill at placement
+     - placed fill of the free rows
+     - ACS loop, placed / routed
+     - after global route
+   * - A
+     - the whole band, 3,704 um2, registers only
+     - 7.8%
+     - 60.9%, 65.0% finished
+     - +167.7 / +159.8 ps
+     - overflow 124, mended by rerouting
+   * - B
+     - 398 um2 at the band's east end, registers at 65%
+     - 67.3%
+     - 60.1%, 63.8% finished
+     - +37.6 / +33.4 ps
+     - overflow 42, mended by rerouting
+   * - C
+     - 1,185 um2 at the band's east end, the whole array at 65%
+     - 67.8%
+     - 59.8%, 63.8% finished
+     - +187.3 / +55.3 ps
+     - no overflow
+
+A kept 3,400 um2 of rows from the other cells, which packed the rest of the
+core to about 85%. B drew the array's unnamed logic out of the fence and cost
+the ACS loop 130 ps at placement. C walks back from the array's registers to
+every combinational cell whose loads all lie in the array (5,367 cells,
+770.2 um2, the array's estimate) and fences them together at 65%. C is kept:
+it is the only one with no overflow, the array's cells fill its fence to
+65.0% at the floorplan, and it needs the fewest cells (48,399). The routed
+ACS loop keeps +55.3 ps: after the tree its launch and capture gates' subtrees
+differ by about 60 ps. The block's worst setup end is not in the ACS but in
+the tone energy sums, as in the base.
+
+What stays
+~~~~~~~~~~
+
+The SRAM clock gates and the tree rule of release 2.0, the insertion delay
+limit of 350 ps, clock transition 80 ps and every SRAM-input hold end
+positive at FF; spare cells in 20 um tiles of the compact's free rows, one
+group in each tile with 20% of free rows or more (40 groups, 460 cells, about
+1% of placed cells); scan chains stitched by location, 16 chains; the power
+grid at the base's pitch; and the repair margins of the base (data
+transition to 120 ps, hold to 15 ps), so that the flight ECO finds room at
+63.8% fill.
+
+Pins keep their sides and layers. They were placed once by the floorplan's
+own rules for the compact's edges (floorplan C), and from then on they are
+held by the compact's own pin plan, ``flow/pins_compact.lef``, written by
+``flow/pin_plan.py`` from that abstract.

@@ -1,29 +1,42 @@
 Releases
 ========
 
-Every release of Saimaa-DEMOD is a tagged commit, signed off by its release
-run. The records of that run and of the runs that led to it are kept in
-``runs/``. The newest release comes first.
+Every release of Saimaa-DEMOD is a commit, signed off by its release run, and
+is named here by that commit; a checkout of the repository carries no tags.
+The records of that run and of the runs that led to it are kept in ``runs/``.
+The newest release comes first.
+
+Release 3.0
+-----------
+
+Release 3.0 adds the compact outline of the 2.0 RTL, two levels more (the
+compact and its flight stepping) built from the base's synthesized netlist in
+a die of 23,671 um2, 14.4% under the base's (plan, Compact outline). The
+base, the flight stepping and the 1 GHz grade are release 2.0's layouts,
+rebuilt byte for byte. Its targets, what it closed and what stays open are in
+the README, and its runs are r17 (floorplans), s21 (the compact's whole
+sign-off), r18 (DRC coverage) and the release run s22.
 
 Release 2.0
 -----------
 
+Commit 4aa107c; its RTL is commit f99777e.
+
 Release 2.0 gates each SRAM's clock with its chip enable and carries the
-header check in the RTL; its targets, what it closed and what stays open are
-in the README, its release run is s20 (``runs/s20_release.rst``) and its RTL
-is tag ``rtl-2.0``. The two header check revisions of releases 1.2 and 1.2.1
+header check in the RTL; its figures are in run s20
+(``runs/s20_release.rst``), its release run. The two header check revisions of releases 1.2 and 1.2.1
 have no 2.0 counterpart, because they were metal changes of release 1.2's
 base layers.
 
 Release 1.2.1
 -------------
 
-Commit b120c00, tag v1.2.1.
+Commit b120c00.
 
 Release 1.2.1 closes the one target that release 1.2 left open, the flight
 stepping's header check revision. Its slew is repaired in the revisions' ECO
-script with free spares alone (Header check revision at tag v1.2.1, and run
-r14). The base, the flight stepping and the 1 GHz grade are release 1.2's
+script with free spares alone (Header check revision at commit b120c00, and
+run r14). The base, the flight stepping and the 1 GHz grade are release 1.2's
 layouts, unchanged.
 
 Release run s17 (``runs/s17_release.rst``) rebuilt all five levels and their
@@ -251,13 +264,13 @@ The two header check revisions are metal-only changes of release 1.2's base
 layers, signed off as the levels ``saimaa_demod_header_eco`` and
 ``saimaa_demod_flight_header_eco``. Release 2.0 carries the header check in
 the RTL and gates the SRAM clocks, so the revisions are no longer on the main
-line from 2.0 on. They rebuild from tag v1.2.1, with their scripts, patches
+line from 2.0 on. They rebuild from commit b120c00, with their scripts, patches
 and views, by ``make signoff RELEASE=1``.
 
 Release 1.2
 -----------
 
-Commit 39e871b, tag v1.2.
+Commit 39e871b.
 
 Release 1.2 put 506 spare cells into the base layers of the base, the flight
 stepping and the 1 GHz grade. It also added the header check to both 900 MHz
@@ -275,7 +288,7 @@ pending row. Release 1.2.1 closed it.
 Release 1.1
 -----------
 
-Commit 9c7cb88, tag v1.1.
+Commit 9c7cb88.
 
 Release 1.1 adds the 1 GHz grade to the two steppings of release 1.0, which
 stand unchanged for the 900 MHz design.
@@ -339,7 +352,7 @@ Open
 Release 1.0
 -----------
 
-Commit 3049eaf, tag v1.0.
+Commit 3049eaf.
 
 Release 1.0 built and signed off both 900 MHz steppings, the base on layout
 r08 and the flight stepping as its flight ECO with 19 cells added. Release

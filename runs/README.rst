@@ -156,6 +156,37 @@ macros' 6,691 um2. ``-`` means the stage does not measure the column.
      - 49,580
      - 7,602
      - ``r15_sram_clock_gates.rst``
+   * - r17 A
+     - finish; the compact outline, the ACS fence over the whole band
+     - +30.7
+     - 0
+     - +6.0
+     - 124, rerouted
+     - 0
+     - 50,427
+     - 7,624
+     - ``r17_compact_floorplans.rst``
+   * - r17 B
+     - finish; the compact, the fence cut to the array's registers at 65%
+     - +19.6
+     - 0
+     - +8.7
+     - 42, rerouted
+     - 0
+     - 48,800
+     - 7,476
+     - ``r17_compact_floorplans.rst``
+   * - r17 C
+     - finish, then whole sign-off (s21); the compact, the fence holding the
+       whole array at 65%, kept
+     - +10.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 48,399
+     - 7,483
+     - ``r17_compact_floorplans.rst``
 
 Function runs of the sign-off command:
 
