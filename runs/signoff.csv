@@ -16,6 +16,41 @@ saimaa_demod,setup_slack_ns,0.03648
 saimaa_demod,synth_cells,36873
 saimaa_demod,timed_endpoints,40414
 saimaa_demod,wire_length_um,308448
+saimaa_demod_compact,bench_cycles,31920
+saimaa_demod_compact,bench_frame_latency_cycles,264
+saimaa_demod_compact,bench_hop_overhead_cycles,5
+saimaa_demod_compact,bench_symbol_cycles,4
+saimaa_demod_compact,cell_area_um2,7482.56
+saimaa_demod_compact,core_area_um2,22029.4
+saimaa_demod_compact,die_area_um2,23671.4
+saimaa_demod_compact,excepted_endpoints,184
+saimaa_demod_compact,exceptions,6
+saimaa_demod_compact,hold_slack_ns,0.008932
+saimaa_demod_compact,max_delays_ns,11.111
+saimaa_demod_compact,period_ns,1.111
+saimaa_demod_compact,power_mw,37.559
+saimaa_demod_compact,setup_slack_ns,0.021409
+saimaa_demod_compact,synth_cells,36873
+saimaa_demod_compact,timed_endpoints,40414
+saimaa_demod_compact,wire_length_um,284209
+saimaa_demod_compact_flight,bench_cycles,31920
+saimaa_demod_compact_flight,bench_frame_latency_cycles,264
+saimaa_demod_compact_flight,bench_hop_overhead_cycles,5
+saimaa_demod_compact_flight,bench_symbol_cycles,4
+saimaa_demod_compact_flight,cell_area_um2,7483.87
+saimaa_demod_compact_flight,core_area_um2,22029.4
+saimaa_demod_compact_flight,die_area_um2,23671.4
+saimaa_demod_compact_flight,excepted_endpoints,184
+saimaa_demod_compact_flight,exceptions,6
+saimaa_demod_compact_flight,flight_changed_cells_pct,0.037177
+saimaa_demod_compact_flight,hold_slack_ns,0.004135
+saimaa_demod_compact_flight,max_delays_ns,11.111
+saimaa_demod_compact_flight,period_ns,1.111
+saimaa_demod_compact_flight,power_mw,37.5608
+saimaa_demod_compact_flight,setup_slack_ns,0.021411
+saimaa_demod_compact_flight,synth_cells,36873
+saimaa_demod_compact_flight,timed_endpoints,40414
+saimaa_demod_compact_flight,wire_length_um,284229
 saimaa_demod_fast,bench_cycles,34536
 saimaa_demod_fast,bench_frame_latency_cycles,264
 saimaa_demod_fast,bench_hop_overhead_cycles,5
