@@ -236,10 +236,15 @@ $(FLIGHT)/$(DESIGN).gds: $(BUILD)/flight_gds.sum
 flight-gds: $(FLIGHT)/$(DESIGN).gds
 
 # SIGN-OFF
-# The base, the flight stepping and the 1 GHz grade are judged even when one fails, and any failure fails
-# the target. The views come first, because the rebuilt check compares the committed ones with them.
+# The five levels (base, flight stepping, 1 GHz grade, compact and its flight stepping) are judged even when
+# one fails, and any failure fails the target. The views come first, because the rebuilt check compares the
+# committed ones with them.
 # RELEASE=1 applies the sign-off command's release bars, under which no item may stay open.
-# RECORD=1 writes each level's main figures into runs/signoff.csv, which is then committed.
+# RECORD=1 writes each level's main figures into runs/signoff.csv, which is then committed. It is a run of
+# its own: a release compares the figures with that record, and the sign-off command refuses both at once.
+ifeq ($(filter 1,$(RELEASE))$(filter 1,$(RECORD)),11)
+$(error RELEASE=1 compares with the record that RECORD=1 writes; record in a run of its own first)
+endif
 SIGNOFF_FLAGS = -j $(SIGNOFF_JOBS)$(if $(filter 1,$(RELEASE)), --release)$(if $(filter 1,$(RECORD)), --record)
 signoff: views
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS); base=$$?; \
