@@ -386,3 +386,33 @@ for the base:
 The smallest margin, 27.6 ps, is the ingress hold at FF; sign-off times the
 same ports exactly from the layout and they meet their budgets there
 (run s11: output setup +169.1 ps at SS, output hold +49.7 ps at FF).
+
+Compact outline
+---------------
+
+From release 3.0 the block also comes in a compact outline
+(``views/compact/`` and, with its flight ECO, ``views/compact_flight/``):
+the same RTL, synthesized netlist, ports, clocks, modes, port budgets and
+targets in a die of 171.234 x 138.240 um (core 165.834 x 132.840 um,
+23,671 um2), 14.4% less than the base's. It is not a drop-in for the base's
+footprint:
+
+- Pins keep their edges and layers (``in_*`` and ``fe_clk`` west on M4,
+  ``out_*`` east on M4, ``core_clk`` and ``core_rst_n`` north on M5,
+  ``scan_*`` south on M5), but stand at the compact's own places, held by
+  its pin plan ``flow/pins_compact.lef``, placed by the floorplan's rules
+  for the compact's edges: the west pins at y 74.41 to 82.09 um, the east
+  pins at y 87.47 to 90.83 um (within the decoder band), ``core_clk`` and
+  ``core_rst_n`` at x 39.08 and 39.18 um, ``scan_in`` at x 6.73 to 8.17 um
+  and ``scan_en`` and ``scan_out`` at x 37.36 to 38.89 um. The chip top
+  takes the compact's own abstract.
+- The supply pins are the M9 straps at the base's 21.6 um pitch; the block's
+  own static IR drop is 1.29% on VDD and 1.31% on VSS at the workload power
+  (run s21), against 1.16% and 1.18% in the base, with the worst at the
+  corner-turn column.
+- Insertion delay at SS is at most 322.5 ps to every sink by the project's
+  check, and each SRAM's clock arrives between 243.1 and 289.7 ps (run
+  r17). The views check reads a smallest port margin of 25.1 ps on the
+  compact and 20.1 ps on its flight stepping (run s21).
+- The block must not be rotated by 90 degrees, as the base; mirrored copies
+  are fine.

@@ -313,6 +313,12 @@ Function runs of the sign-off command:
        (30); own checks, four-state and capture assertions pass; 108.9
        minutes
      - ``s20_release.rst``
+   * - s21
+     - whole sign-off of the compact and its flight stepping on the r17 C
+       layout with the compact's pin plan, each recorded
+     - SIGNOFF PASS: compact 29, compact flight 30 passed; power 37.56 mW,
+       die 23,671 um2 within the goals; own checks pass on both
+     - ``s21_compact_signoff.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
