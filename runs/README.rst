@@ -319,6 +319,13 @@ Function runs of the sign-off command:
      - SIGNOFF PASS: compact 29, compact flight 30 passed; power 37.56 mW,
        die 23,671 um2 within the goals; own checks pass on both
      - ``s21_compact_signoff.rst``
+   * - r18
+     - DRC coverage of the compact layouts: probed seeds, chosen after the
+       release draw, and their draws on both compact levels
+     - every draw passed; 91.75% of each compact level's signal wire in
+       checked windows, 12 draws each, the compact flight stepping on the
+       compact's seeds
+     - ``r18_drc_coverage.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
