@@ -9,13 +9,20 @@ The newest release comes first.
 Release 3.0
 -----------
 
+Commit a92f37b; its RTL is release 2.0's, commit f99777e.
+
 Release 3.0 adds the compact outline of the 2.0 RTL, two levels more (the
 compact and its flight stepping) built from the base's synthesized netlist in
 a die of 23,671 um2, 14.4% under the base's (plan, Compact outline). The
 base, the flight stepping and the 1 GHz grade are release 2.0's layouts,
 rebuilt byte for byte. Its targets, what it closed and what stays open are in
 the README, and its runs are r17 (floorplans), s21 (the compact's whole
-sign-off), r18 (DRC coverage) and the release run s22.
+sign-off, recorded), r18 (DRC coverage) and the release run s22
+(``runs/s22_release.rst``): ``make signoff RELEASE=1`` from a clean checkout
+of a92f37b, 145.7 minutes, SIGNOFF PASS with the release bars on all five
+levels (base 30 checks, flight 31, grade 30, compact 30, compact flight 31),
+the own checks passing on each. CI passed from a clean clone of 143d364 with
+16 items.
 
 Release 2.0
 -----------

@@ -326,6 +326,13 @@ Function runs of the sign-off command:
        checked windows, 12 draws each, the compact flight stepping on the
        compact's seeds
      - ``r18_drc_coverage.rst``
+   * - s22
+     - release 3.0: ``make signoff RELEASE=1`` from a clean checkout of
+       commit a92f37b, the five levels rebuilt with their views
+     - SIGNOFF PASS with the release bars on base (30), flight (31), grade
+       (30), compact (30) and compact flight (31); own checks, four-state and
+       capture assertions pass; 145.7 minutes
+     - ``s22_release.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
