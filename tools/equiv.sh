@@ -26,7 +26,8 @@ for vt in LVT RVT SLVT; do
         libs+=("$lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz")
     done
 done
-for macro in fakeram_256x64 fakeram7_128x64 fakeram7_64x28; do
+# The released levels' three macros, or the list in SRAM_MACROS (the wide derivative's).
+for macro in ${SRAM_MACROS:-fakeram_256x64 fakeram7_128x64 fakeram7_64x28}; do
     libs+=("$lib_dir/$macro.lib")
 done
 

@@ -11,7 +11,12 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
     }
 }
-foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x28} {
+# The SRAM views: the released levels' three macros, or the list in SRAM_MACROS (the wide derivative's).
+set macros {fakeram_256x64 fakeram7_128x64 fakeram7_64x28}
+if {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) ne ""} {
+    set macros $::env(SRAM_MACROS)
+}
+foreach macro $macros {
     read_liberty $lib_dir/$macro.lib
 }
 
