@@ -10,6 +10,10 @@ DESIGN := saimaa_demod
 # OUTLINES
 # GRADE=compact is the compact outline of release 3.0: the base's synthesized netlist and constraints in
 # a smaller floorplan, with settings of its own (flow/compact.tcl), and a flight stepping of its own.
+# DERIVATIVES
+# GRADE=wide is the wide-macro derivative of release 4.0: its own RTL (designs/saimaa_demod_wide.json, four
+# 256x128 deinterleaver macros), synthesized on its own and laid out in the compact outline with settings of
+# its own on top of the compact's (flow/wide.tcl), and a flight stepping of its own.
 GRADE ?= base
 ifeq ($(GRADE),base)
 BUILD := build/$(DESIGN)
@@ -21,6 +25,11 @@ BUILD := build/$(DESIGN)_$(GRADE)
 CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 SDC_PREFIX :=
 GRADE_INPUTS := flow/$(GRADE).tcl
+else ifeq ($(GRADE),wide)
+BUILD := build/$(DESIGN)_$(GRADE)
+CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+SDC_PREFIX :=
+GRADE_INPUTS := flow/compact.tcl flow/$(GRADE).tcl
 else
 BUILD := build/$(DESIGN)_$(GRADE)
 CONFIG := signoff/$(DESIGN)_$(GRADE).toml
@@ -32,9 +41,13 @@ BASE := build/$(DESIGN)
 SYNTH_BUILD := $(if $(filter compact,$(GRADE)),$(BASE),$(BUILD))
 FLIGHT := $(BUILD)_flight
 # The pin plan that the floorplan places the pins by (fixed_pins in the settings).
-PIN_PLAN := $(if $(filter compact,$(GRADE)),flow/pins_compact.lef,flow/pins.lef)
+PIN_PLAN := $(if $(filter compact wide,$(GRADE)),flow/pins_compact.lef,flow/pins.lef)
 FAST := build/$(DESIGN)_fast
 COMPACT := build/$(DESIGN)_compact
+WIDE := build/$(DESIGN)_wide
+# The level's design description and SRAM macros: the derivative's own, or the released levels'.
+DESIGN_JSON := $(if $(filter wide,$(GRADE)),designs/$(DESIGN)_wide.json,design.json)
+SRAMS := $(if $(filter wide,$(GRADE)),fakeram_256x128,fakeram_256x64) fakeram7_128x64 fakeram7_64x28
 OUT_SUFFIX := $(if $(filter-out base,$(GRADE)),_$(GRADE))
 THREADS ?= 8
 KLAYOUT ?= klayout
@@ -45,7 +58,13 @@ export RESULTS_DIR := $(BUILD)
 export THREADS
 export FLOW_GRADE := $(GRADE)
 
+# The released levels' RTL is every file in rtl/; the derivative's is its design description's file list.
+ifeq ($(GRADE),wide)
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export SRAM_MACROS := $(SRAMS)
+else
 RTL := $(sort $(wildcard rtl/*.v))
+endif
 FLOW_SDC := constraints/$(SDC_PREFIX)flow.sdc
 FUNC_SDC := constraints/$(SDC_PREFIX)func.sdc
 SDC := $(FLOW_SDC) constraints/clocks.sdc constraints/interface.sdc
@@ -66,7 +85,7 @@ define stamp
 endef
 
 $(BUILD)/synth.sum: FORCE
-	$(call stamp,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION))
+	$(call stamp,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_VERSION)$(if $(SRAM_MACROS), $(SRAM_MACROS)))
 $(BUILD)/floorplan.sum: $(SYNTH_BUILD)/synth.v FORCE
 	$(call stamp,floorplan,$< flow/floorplan.tcl $(PIN_PLAN) $(FLOW_COMMON) $(SDC),$(LAYOUT_VERSION))
 $(BUILD)/place.sum: $(BUILD)/1_floorplan.odb FORCE
@@ -112,7 +131,7 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,$(PLATFORM)/lef/$(macro).lef)
+	$(foreach macro,$(SRAMS),$(PLATFORM)/lef/$(macro).lef)
 $(BUILD)/$(DESIGN).gds: $(BUILD)/gds.sum
 	sed -e 's#<lef-files>.*</lef-files>#$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)#' \
 		$(PLATFORM)/KLayout/asap7.lyt > $(BUILD)/asap7.lyt
@@ -213,7 +232,7 @@ pictures:
 # FLIGHT STEPPING
 # The ECO works on the base's (or the compact's) routed database and writes the same file names into a
 # folder of its own.
-FLIGHT_STEPPING := $(if $(filter compact,$(GRADE)),compact_flight,flight)
+FLIGHT_STEPPING := $(if $(filter compact wide,$(GRADE)),$(GRADE)_flight,flight)
 FLIGHT_INPUTS := $(BUILD)/5_final.spef eco/flight.tcl tools/layout_options.tcl constraints/flight.sdc \
 	$(FLOW_COMMON) $(SDC)
 .PHONY: flight flight-gds flight-signoff
@@ -318,7 +337,7 @@ CHECK_PINS := $(if $(SDC_PREFIX),--pins-as views/base/$(DESIGN).lef)
 # A revision's layout may use spares (make checks CHECK_SPARES=--spares-in-use).
 CHECK_SPARES :=
 CHECK_LIBS := --lib '$(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*' \
-	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_64x28,--lib $(PLATFORM)/lib/NLDM/$(macro).lib)
+	$(foreach macro,$(SRAMS),--lib $(PLATFORM)/lib/NLDM/$(macro).lib)
 CHECK_TIMING = --def $(CHECK_BUILD)/5_final.def $(CHECK_LEFS) $(CHECK_LIBS) --spef $(CHECK_BUILD)/5_final.spef \
 	--sdc $(FUNC_SDC)
 CHECK_MODELS := $(foreach model,$(wildcard rtl/macros/*.v),--model $(model))

@@ -16,9 +16,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM views are typical only, so they carry twice the derate of the cells.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_64x28}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_64x28}]
+# The SRAM views are typical only, so they carry twice the derate of the cells: every SRAM of the level,
+# the released levels' three and the wide derivative's 256x128.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # CLOCK CROSSINGS
 # The FIFO pointers are Gray coded, so the skew between their bits must stay under one period of the faster
