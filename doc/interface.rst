@@ -548,3 +548,94 @@ request from the core side and answers with an echo of the request's phase.
   request. The ingress must not send before it sees ``in_ready`` high.
 - The first transfer after reset is allowed in the first cycle in which
   ``in_ready`` (ingress) or ``out_valid`` (egress) is high.
+
+Wide-macro derivative
+---------------------
+
+The derivative ``saimaa_demod_wide`` has the same ports, packets, function,
+clocks, modes and throughput. Only its deinterleaver memory differs: four
+256x128 macros in place of the eight 256x64 banks. Macro m (0 to 3) holds bank
+m in bits 63:0 (the low half) and bank m + 4 in bits 127:64 (the high half),
+both at word address ``{c, h, p[4]}``. Step s of the decoder reads macro
+``b[1:0]`` once, where b is the bank of input 2s, and takes nibble ``q[3:0]``
+from each half. The macros have no write mask, so a metric word is written as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word position
+     - half
+     - write
+   * - wp 0 to 7
+     - low
+     - the whole macro word, in the first cycle at the head of the write queue
+       in which the decoder does not read that macro
+   * - wp 8 to 15
+     - high
+     - read-modify-write: the macro is read in the first such free cycle, the
+       low half is captured in the next cycle, and the word is written with
+       that low half in the next free cycle after the capture
+
+A whole write also overwrites the high half at its address. That half holds
+either the same frame's word wp + 8, which is written later, or a word of an
+older frame of the same channel and half, which the overrun check of the
+writing word has already removed from the ready queue or marked for the decoder
+to drop.
+
+While the frame's flag is set, its words are written in order from wp 0, so the
+low half that a merge reads is the same frame's word wp - 8, written at least
+seven words of the channel earlier. A frame entered at wp 8 or later (an epoch
+jump after a reset or a cut hop) has no such word. Its merges take whatever the
+low half holds, which after a reset is undefined, and because its flag is clear
+it never joins the ready queue and is never read.
+
+Write queue
+~~~~~~~~~~~
+
+The queue holds two words and writes them in arrival order. The two lanes of
+the front end deliver words in pairs, the second four cycles after the first,
+and the pairs are at least 16 cycles apart (one corner-turn channel slot). The
+decoder reads a macro for at most two cycles in a row. A whole word therefore
+leaves the head at most two cycles after it arrives there, and a merge at most
+six (two for the read, one for the capture, two more for the write). The second
+word of a pair reaches the head at most seven cycles after the first and leaves
+it by cycle 13, before the next pair. The second entry is loaded only while the
+first waits, and a third word never meets a full queue. Nothing stalls the front
+end or the decoder, and the write queue asserts that no word arrives while both
+entries are full. In the ``workload`` run, whole words were written one to three
+cycles after their arrival and merges three to seven.
+
+Overrun and frame timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The overrun check is taken, as in the released levels, in the word's first
+  cycle at the head of the queue. That is at or before the word's merge read and
+  its write, so the "being read" window of section Frames and deinterleaving
+  stays as it is. A word that meets the last pair of reads, or comes later,
+  still leaves the frame whole, because every read of the frame has been issued
+  by the time the word is written.
+- A frame joins the ready queue when its word at wp = 15, which is always a
+  merge, is written.
+- The front-end latency of the derivative adds two cycles for a channel whose
+  last word of the hop is a merge, because the read and the capture come first:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - kept-bin index i
+       - L_fe(i), last word at wp 0 to 7
+       - L_fe(i), last word at wp 8 to 15
+     * - 0 to 3 (lane A)
+       - 46 + 16 i
+       - 48 + 16 i
+     * - 4 to 7 (lane B)
+       - 50 + 16 (i - 4)
+       - 52 + 16 (i - 4)
+
+- The 270-cycle frame latency is measured against the released levels' table,
+  so the derivative's two cycles count against it. The testbench measured 266
+  to 267 cycles on the derivative's RTL.
+- Each capture of SRAM read data, the low half of a merge and the decoder's
+  wide read alike, is taken in the cycle after its macro's chip enable was
+  high, because a macro that was not enabled keeps its last output.
