@@ -174,7 +174,8 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views.sum $(BUILD)/$(DESIGN).gds
 	$(call write_views,$(BUILD),$(GRADE))
 $(FLIGHT)/views/$(DESIGN).lef: $(BUILD)/flight_views.sum $(FLIGHT)/$(DESIGN).gds
 	$(call write_views,$(FLIGHT),$(FLIGHT_STEPPING))
-.PHONY: own-views base-views flight-views fast-views compact-views compact-flight-views update-views
+.PHONY: own-views base-views flight-views fast-views compact-views compact-flight-views wide-views wide-flight-views
+.PHONY: update-views
 own-views: $(BUILD)/views/$(DESIGN).lef
 base-views:
 	$(MAKE) --no-print-directory GRADE=base own-views
@@ -184,9 +185,13 @@ compact-views:
 	$(MAKE) --no-print-directory GRADE=compact own-views
 compact-flight-views:
 	$(MAKE) --no-print-directory GRADE=compact flight-views
+wide-views:
+	$(MAKE) --no-print-directory GRADE=wide own-views
+wide-flight-views:
+	$(MAKE) --no-print-directory GRADE=wide flight-views
 flight-views: $(FLIGHT)/views/$(DESIGN).lef
 ifeq ($(GRADE),base)
-views: base-views flight-views fast-views compact-views compact-flight-views
+views: base-views flight-views fast-views compact-views compact-flight-views wide-views wide-flight-views
 else
 views: own-views
 endif
@@ -197,12 +202,14 @@ endif
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN)_$(mode).sdc)
 update-views: views
-	@mkdir -p views/base views/flight views/fast views/compact views/compact_flight
+	@mkdir -p views/base views/flight views/fast views/compact views/compact_flight views/wide views/wide_flight
 	cp $(addprefix build/$(DESIGN)/views/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix build/$(DESIGN)_flight/views/,$(COMMITTED_VIEWS)) views/flight/
 	cp $(addprefix $(FAST)/views/,$(COMMITTED_VIEWS)) views/fast/
 	cp $(addprefix $(COMPACT)/views/,$(COMMITTED_VIEWS)) views/compact/
 	cp $(addprefix $(COMPACT)_flight/views/,$(COMMITTED_VIEWS)) views/compact_flight/
+	cp $(addprefix $(WIDE)/views/,$(COMMITTED_VIEWS)) views/wide/
+	cp $(addprefix $(WIDE)_flight/views/,$(COMMITTED_VIEWS)) views/wide_flight/
 
 # PATH CLASSES
 # The worst setup path of each class of the plan on the routed layout, at SS: $(BUILD)/5_final.classes.rpt,
@@ -255,8 +262,8 @@ $(FLIGHT)/$(DESIGN).gds: $(BUILD)/flight_gds.sum
 flight-gds: $(FLIGHT)/$(DESIGN).gds
 
 # SIGN-OFF
-# The five levels (base, flight stepping, 1 GHz grade, compact and its flight stepping) are judged even when
-# one fails, and any failure fails the target. The views come first, because the rebuilt check compares the
+# The seven levels (base, flight stepping, 1 GHz grade, compact and its flight stepping, wide derivative and
+# its flight stepping) are judged even when one fails, and any failure fails the target. The views come first, because the rebuilt check compares the
 # committed ones with them.
 # RELEASE=1 applies the sign-off command's release bars, under which no item may stay open.
 # RECORD=1 writes each level's main figures into runs/signoff.csv, which is then committed. It is a run of
@@ -271,17 +278,21 @@ signoff: views
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml $(SIGNOFF_FLAGS); fast=$$?; \
 	$(SIGNOFF) run signoff/$(DESIGN)_compact.toml $(SIGNOFF_FLAGS); compact=$$?; \
 	$(SIGNOFF) run signoff/$(DESIGN)_compact_flight.toml $(SIGNOFF_FLAGS); compact_flight=$$?; \
+	$(SIGNOFF) run signoff/$(DESIGN)_wide.toml $(SIGNOFF_FLAGS); wide=$$?; \
+	$(SIGNOFF) run signoff/$(DESIGN)_wide_flight.toml $(SIGNOFF_FLAGS); wide_flight=$$?; \
 	$(MAKE) --no-print-directory GRADE=base checks; own=$$?; \
 	$(MAKE) --no-print-directory GRADE=base checks CHECK_BUILD=$(BASE)_flight; own_flight=$$?; \
 	$(MAKE) --no-print-directory GRADE=fast checks; own_fast=$$?; \
 	$(MAKE) --no-print-directory GRADE=compact checks; own_compact=$$?; \
 	$(MAKE) --no-print-directory GRADE=compact checks CHECK_BUILD=$(COMPACT)_flight; own_compact_flight=$$?; \
+	$(MAKE) --no-print-directory GRADE=wide checks; own_wide=$$?; \
+	$(MAKE) --no-print-directory GRADE=wide checks CHECK_BUILD=$(WIDE)_flight; own_wide_flight=$$?; \
 	$(MAKE) --no-print-directory xprop; xprop=$$?; \
 	$(MAKE) --no-print-directory capture-assertions; capture=$$?; \
-	for status in $$base $$flight $$fast $$compact $$compact_flight $$own $$own_flight $$own_fast $$own_compact \
-		$$own_compact_flight $$xprop $$capture; do \
+	for status in $$base $$flight $$fast $$compact $$compact_flight $$wide $$wide_flight $$own $$own_flight \
+		$$own_fast $$own_compact $$own_compact_flight $$own_wide $$own_wide_flight $$xprop $$capture; do \
 		[ $$status -eq 0 ] || exit 1; done
-# The flight stepping of the base, or of the compact with GRADE=compact.
+# The flight stepping of the base, or of the compact or the wide derivative with GRADE=compact or GRADE=wide.
 FLIGHT_CONFIG := signoff/$(DESIGN)$(OUT_SUFFIX)_flight.toml
 flight-signoff: flight-views
 	$(SIGNOFF) run $(FLIGHT_CONFIG) $(SIGNOFF_FLAGS)
