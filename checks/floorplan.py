@@ -19,7 +19,7 @@ POSITION_TOLERANCE = 0.06       # um, a site and the rounding of the floorplan's
 HALO = 2.0
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
-MACRO_COUNTS = {"fakeram7_64x28": 4, "fakeram_256x64": 8, "fakeram7_128x64": 2}
+ROW_SHIFT = 2.2                 # um, the eight rows that a macro may move to put its pins on the M4 tracks
 UPRIGHT = ("N", "FN", "FS", "S")
 CHAINS = 16
 FE_CHAIN = 15
@@ -55,15 +55,24 @@ def numbers(text):
     return [float(word) for word in text.split()]
 
 
+def pairs(value, kind):
+    words = value.split()
+    if len(words) % 2 or not words:
+        raise ValueError(value)
+    return {name: kind(number) for name, number in zip(words[::2], words[1::2])}
+
+
 def channel_depths(value):
     """The pin channel depth of each macro class, as NAME DEPTH pairs."""
-    words = value.split()
-    if len(words) % 2:
+    return pairs(value, float)
+
+
+def macro_counts(value):
+    """The macros of each class that the level holds, as NAME COUNT pairs."""
+    counts = pairs(value, int)
+    if any(count <= 0 for count in counts.values()):
         raise ValueError(value)
-    depths = {name: float(depth) for name, depth in zip(words[::2], words[1::2])}
-    if set(depths) != set(MACRO_COUNTS):
-        raise ValueError(value)
-    return depths
+    return counts
 
 
 def frozen_core(value):
@@ -77,6 +86,10 @@ SETTINGS = {
     "core_margin": ("core margin", lambda value: float(value) > 0),
     "frozen_core": ("core", frozen_core),
     "macro_halo": ("macro halo", at_least(HALO)),
+    "macro_masters": ("macro classes", lambda value: bool(value.split())),
+    "macro_counts": ("macro counts", lambda value: bool(macro_counts(value))),
+    "bank_master": ("deinterleaver macro", lambda value: bool(re.fullmatch(r"\w+", value))),
+    "bank_edge": ("bank row edge", lambda value: value in ("", "north", "south")),
     "pin_channels": ("pin channels", lambda value: all(depth >= 2 * HALO for depth in channel_depths(value).values())),
     "bank_pair_gap": ("bank pair gap", at_least(2 * HALO)),
     "survivor_site": ("survivor site", lambda value: value in ("band", "east")),
@@ -131,6 +144,17 @@ def check_settings(report, values, source):
         except ValueError:
             ok = False
         report.item("settings", ok, f"{label}: {key} = {values[key]}")
+
+    # The macro classes agree: those read, counted and given channels, the deinterleaver's among them.
+    try:
+        classes = (set(values["macro_masters"].split()), set(macro_counts(values["macro_counts"])),
+                   set(channel_depths(values["pin_channels"])))
+    except (KeyError, ValueError):
+        return
+    ok = classes[0] == classes[1] == classes[2] and values.get("bank_master") in classes[0]
+    report.item("settings", ok, f"macro classes: macro_masters, macro_counts and pin_channels name "
+                f"{' '.join(sorted(classes[0]))}" + ("" if ok else f", {' '.join(sorted(classes[1]))} and "
+                                                      f"{' '.join(sorted(classes[2]))}"))
 
 
 # OUTLINE AND UTILIZATION
@@ -219,7 +243,7 @@ MIRROR = {"N": {}, "FS": {"south": "north", "north": "south"}, "FN": {"west": "e
           "S": {"west": "east", "east": "west", "south": "north", "north": "south"}}
 
 
-def check_macros(report, design, library):
+def check_macros(report, design, library, values):
     placed = []
     counts = {}
     for component in design.components.values():
@@ -228,9 +252,17 @@ def check_macros(report, design, library):
             continue
         counts[component.master] = counts.get(component.master, 0) + 1
         placed.append((component, macro))
-    ok = counts == MACRO_COUNTS
-    report.item("macro count", ok, ", ".join(f"{counts.get(master, 0)}/{number} {master}"
-                                             for master, number in MACRO_COUNTS.items()))
+    try:
+        wanted = macro_counts(values["macro_counts"])
+    except (KeyError, ValueError):
+        report.item("macro count", False, "macro_counts missing from the settings")
+        wanted = None
+    if wanted is not None:
+        extra = sorted(set(counts) - set(wanted))
+        report.item("macro count", counts == wanted,
+                    ", ".join(f"{counts.get(master, 0)}/{number} {master}" for master, number in wanted.items())
+                    + (f", not in the settings: {' '.join(f'{counts[master]} {master}' for master in extra)}"
+                       if extra else ""))
 
     unplaced = [component.name for component, _ in placed if component.status not in ("PLACED", "FIXED")]
     turned = [f"{component.name} {component.orient}" for component, _ in placed
@@ -291,13 +323,67 @@ def check_pin_channels(report, design, library, boxes, depths):
 
 
 # MACRO POSITIONS
-# The plan's placement rules, with the level's figures: bank b straight above bank b + 4, the bank pairs
-# the settings' gap apart, the survivors' east edge the egress strip from the core's, in the decoder band
-# or east of the bank block by the survivor_site setting, and the corner-turn column's centre at its
-# share of the core width.
+# The plan's placement rules, with the level's figures. With bank_edge empty, bank b stands straight
+# above bank b + 4 and the bank pairs the settings' gap apart. With bank_edge set, the tall banks stand
+# in one row on that core edge, each pair mirrored about its pin channel, the pairs the gap apart, and
+# every bank has its read pins at the band end of its pin edge and its clock pin at the core edge. The
+# survivors' east edge lies the egress strip from the core's, in the decoder band or east of the bank
+# block by the survivor_site setting, and the corner-turn column's centre at its share of the core width.
+def check_bank_rows(problems, banks, gap):
+    for bank in range(4):
+        north, south = banks.get(bank), banks.get(bank + 4)
+        if north is None or south is None:
+            problems.append(f"bank pair {bank}/{bank + 4} incomplete")
+            continue
+        if abs(north[0] - south[0]) > POSITION_TOLERANCE or north[1] < south[3]:
+            problems.append(f"bank {bank} is not straight above bank {bank + 4}")
+    if len(banks) == 8:
+        # Pairs are 0-1 and 2-3 in the north row; the gap lies between bank 1 and bank 2.
+        pair_gap = banks[2][0] - banks[1][2]
+        if abs(pair_gap - gap) > POSITION_TOLERANCE:
+            problems.append(f"bank pairs {pair_gap:.2f} um apart, not {gap:g}")
+    if not all(bank in banks for bank in range(8)):
+        return None
+    return min(banks[bank][1] for bank in range(4)), max(banks[bank][3] for bank in range(4, 8))
+
+
+def pins_y(component, macro, prefix, units):
+    """Mean height in um of the macro's pins whose names start with the prefix, as placed."""
+    centres = [pin_centre(component, macro, name, units)[1] / units for name in macro.pins if name.startswith(prefix)]
+    if not centres:
+        raise design_files.CheckError(f"the LEF of {macro.name} has no pin {prefix}*")
+    return sum(centres) / len(centres)
+
+
+def check_bank_edge(problems, banks, gap, depth, edge, core, units):
+    cx0, cy0, cx1, cy1 = core
+    if sorted(banks) != [0, 1, 2, 3]:
+        problems.append(f"banks {' '.join(str(bank) for bank in sorted(banks))} placed, not 0 to 3")
+        return None
+    for bank, (component, macro, box) in banks.items():
+        if edge == "south" and box[1] - cy0 > ROW_SHIFT or edge == "north" and cy1 - box[3] > ROW_SHIFT:
+            problems.append(f"bank {bank} is not on the {edge} edge")
+        read = pins_y(component, macro, "rd_out", units)
+        clock = pins_y(component, macro, "clk", units)
+        band_end = box[3] if edge == "south" else box[1]
+        if abs(read - band_end) > abs(clock - band_end):
+            problems.append(f"bank {bank} has its clock pin, not its read pins, at the band end")
+    for left, right in ((0, 1), (2, 3)):
+        channel = banks[right][2][0] - banks[left][2][2]
+        if abs(channel - depth) > POSITION_TOLERANCE:
+            problems.append(f"banks {left} and {right} {channel:.2f} um apart, not the channel's {depth:g}")
+    pair_gap = banks[2][2][0] - banks[1][2][2]
+    if abs(pair_gap - gap) > POSITION_TOLERANCE:
+        problems.append(f"bank pairs {pair_gap:.2f} um apart, not {gap:g}")
+    bottom = min(box[1] for _, _, box in banks.values())
+    top = max(box[3] for _, _, box in banks.values())
+    return (top, cy1) if edge == "south" else (cy0, bottom)
+
+
 def check_macro_positions(report, design, library, boxes, values):
     units = design.units
-    cx0, cy0, cx1, cy1 = (value / units for value in design.core_box(library))
+    core = tuple(value / units for value in design.core_box(library))
+    cx0, cy0, cx1, cy1 = core
     placed = {component.name: tuple(value / units for value in box) for component, _, box in boxes}
     problems = []
 
@@ -313,33 +399,34 @@ def check_macro_positions(report, design, library, boxes, values):
         site = values["survivor_site"]
         strip = float(values["egress_strip"])
         centre = float(values["column_centre"])
+        edge = values["bank_edge"]
+        bank_depth = depths[values["bank_master"]]
     except (KeyError, ValueError):
         report.item("macro positions", False, "position settings missing")
         return
-    banks = {int(re.search(r"u_bank(\d+)", name).group(1)): placed[name] for name in find("*u_bank*")}
-    for bank in range(4):
-        north, south = banks.get(bank), banks.get(bank + 4)
-        if north is None or south is None:
-            problems.append(f"bank pair {bank}/{bank + 4} incomplete")
-            continue
-        if abs(north[0] - south[0]) > POSITION_TOLERANCE or north[1] < south[3]:
-            problems.append(f"bank {bank} is not straight above bank {bank + 4}")
-    if len(banks) == 8:
-        # Pairs are 0-1 and 2-3 in the north row; the gap lies between bank 1 and bank 2.
-        pair_gap = banks[2][0] - banks[1][2]
-        if abs(pair_gap - gap) > POSITION_TOLERANCE:
-            problems.append(f"bank pairs {pair_gap:.2f} um apart, not {gap:g}")
+    bank_names = [name for name in find("*u_deinterleaver*")
+                  if re.search(r"u_(bank|macro)(\d+)\.u_macro$", name)]
+    if edge:
+        boxes_by_name = {component.name: (component, macro, tuple(value / units for value in box))
+                         for component, macro, box in boxes}
+        banks = {int(re.search(r"u_(?:bank|macro)(\d+)\.u_macro$", name).group(1)): boxes_by_name[name]
+                 for name in bank_names}
+        band = check_bank_edge(problems, banks, gap, bank_depth, edge, core, units)
+        banks = {bank: entry[2] for bank, entry in banks.items()}
+    else:
+        banks = {int(re.search(r"u_(?:bank|macro)(\d+)\.u_macro$", name).group(1)): placed[name]
+                 for name in bank_names}
+        rows = check_bank_rows(problems, banks, gap)
+        band = None if rows is None else (rows[1], rows[0])
     survivors = [placed[name] for name in find("*u_surv*")]
     if survivors and banks:
         east = max(survivor[2] for survivor in survivors)
         if abs(east - (cx1 - strip)) > POSITION_TOLERANCE:
             problems.append(f"survivors' east edge {cx1 - east:.2f} um from the core's, not {strip:g}")
-        south_top = max(banks[bank][3] for bank in range(4, 8) if bank in banks)
-        north_bottom = min(banks[bank][1] for bank in range(4) if bank in banks)
         block_east = max(box[2] for box in banks.values())
         middle = (min(survivor[1] for survivor in survivors) + max(survivor[3] for survivor in survivors)) / 2
         west = min(survivor[0] for survivor in survivors)
-        if site == "band" and not south_top < middle < north_bottom:
+        if site == "band" and (band is None or not band[0] < middle < band[1]):
             problems.append("survivors not in the decoder band")
         if site == "east" and west < block_east + depths["fakeram7_128x64"] - POSITION_TOLERANCE:
             problems.append(f"survivors {west - block_east:.2f} um east of the bank block, less than their channel")
@@ -673,14 +760,18 @@ def main():
     spare_prefix = values.get("spare_prefix", "spare_")
     check_outline(report, design, values)
     utilization = check_utilization(report, design, library, spare_prefix, values)
-    boxes = check_macros(report, design, library)
+    boxes = check_macros(report, design, library, values)
     try:
         depths = channel_depths(values.get("pin_channels", ""))
     except ValueError:
         depths = None
     if boxes:
         check_halos(report, design, library, boxes)
-        if depths:
+        undepthed = sorted({component.master for component, _, _ in boxes} - set(depths or {}))
+        if depths and undepthed:
+            report.item("pin channel", False, f"no depth in pin_channels for {' '.join(undepthed)}")
+            depths = None
+        elif depths:
             check_pin_channels(report, design, library, boxes, depths)
         else:
             report.item("pin channel", False, "pin_channels missing from the settings")
@@ -688,7 +779,7 @@ def main():
         if depths and all(key in values for key in ("spare_prefix", "spare_tile", "spare_min_free")):
             check_spares(report, design, library, values, boxes, required=not args.no_scan, used=args.spares_in_use)
         else:
-            report.item("spare cells", False, "spare settings missing")
+            report.item("spare cells", False, "spare or channel settings missing")
     if boxes and stage != "floorplan":
         check_macro_gates(report, design, library, boxes)
     check_pin_sides(report, design)

@@ -85,7 +85,9 @@ expect "hold_buffers four hold cells" FAIL "hold cells over 10 % of cell area" \
 # The test floorplan's own figures: a core of 129.6 x 102.6 um, the survivors between the bank rows with
 # their east edge 103.58 um from the core's, and the corner-turn column's centre at 0.128202 of the width.
 settings="--set target_utilization=0.50 --set aspect_ratio=1.25 --set core_margin=2.7 --set frozen_core=129.6,102.6
- --set macro_halo=2.0 --set pin_channels=fakeram_256x64,10,fakeram7_128x64,8,fakeram7_64x28,8
+ --set macro_halo=2.0 --set macro_masters=fakeram_256x64,fakeram7_128x64,fakeram7_64x28
+ --set macro_counts=fakeram_256x64,8,fakeram7_128x64,2,fakeram7_64x28,4 --set bank_master=fakeram_256x64 --set bank_edge=
+ --set pin_channels=fakeram_256x64,10,fakeram7_128x64,8,fakeram7_64x28,8
  --set bank_pair_gap=6.0 --set survivor_site=band --set egress_strip=103.58 --set column_centre=0.128202
  --set north_window=0.25,0.35
  --set signal_layers=M2-M7 --set clock_layers=M4-M7 --set scan_core_chains=15 --set scan_fe_chain=15
@@ -136,6 +138,44 @@ expect "floorplan chain ends on meta_q" FAIL "chain 15 ends on u_ingress_fifo.u_
 edit $floorplan 's/^- scan_in\[5\] ( PIN scan_in\[5\] ) ( .* SI ) ;$/- scan_in[5] ( PIN scan_in[5] ) ;/' "$work/cut.def"
 expect "floorplan cut chain" FAIL "chain 5 ends at net scan_in[5]" \
     checks/floorplan.py --def "$work/cut.def" $cells $macros $settings
+
+# Settings that count eight 256x64 banks where the floorplan holds them, but read and channel a class
+# that it does not hold.
+expect "floorplan macro counts from the settings" FAIL "8/4 fakeram_256x64" \
+    checks/floorplan.py --def $floorplan $cells $macros $settings --set macro_counts=fakeram_256x64,4,fakeram7_128x64,2,fakeram7_64x28,4
+expect "floorplan macro classes disagree" FAIL "macro classes: macro_masters, macro_counts and pin_channels name" \
+    checks/floorplan.py --def $floorplan $cells $macros $settings --set macro_masters=fakeram_256x128,fakeram7_128x64,fakeram7_64x28
+
+# WIDE DERIVATIVE'S FLOORPLAN
+# The wide derivative's ten macros and their clock gates as laid out, with supply pins and a pin on each
+# side: the four 256x128 banks on the south edge, each pair 8 um apart about its channel.
+wide=tests/checks/floorplan/wide.def
+wide_macros="--lef $lef/fakeram_256x128.lef --lef $lef/fakeram7_128x64.lef --lef $lef/fakeram7_64x28.lef"
+wide_settings="--set target_utilization=0.30 --set aspect_ratio=1.25 --set core_margin=2.7 --set frozen_core=165.834,132.84
+ --set macro_halo=2.0 --set macro_masters=fakeram_256x128,fakeram7_128x64,fakeram7_64x28
+ --set macro_counts=fakeram_256x128,4,fakeram7_128x64,2,fakeram7_64x28,4 --set bank_master=fakeram_256x128
+ --set bank_edge=south --set pin_channels=fakeram_256x128,8,fakeram7_128x64,8,fakeram7_64x28,8
+ --set bank_pair_gap=4.0 --set survivor_site=east --set egress_strip=12.0 --set column_centre=0.14
+ --set north_window=0.16,0.22 --set signal_layers=M2-M7 --set clock_layers=M5-M6 --set scan_core_chains=15
+ --set scan_fe_chain=15 --set spare_prefix=spare_ --set spare_tile=20 --set spare_min_free=0.2"
+expect "floorplan wide good" PASS "floorplan" \
+    checks/floorplan.py --def $wide $cells $wide_macros $wide_settings --no-scan
+# Bank 0 mirrored top to bottom, so that its clock pin, not its read pins, faces the band.
+edit $wide 's/^\(- u_deinterleaver.u_macro0.u_macro fakeram_256x128 + FIXED ( 42930 3240 )\) S ;$/\1 FN ;/' \
+    "$work/wide_flipped.def"
+expect "floorplan wide bank flipped" FAIL "bank 0 has its clock pin, not its read pins, at the band end" \
+    checks/floorplan.py --def "$work/wide_flipped.def" $cells $wide_macros $wide_settings --no-scan
+# Bank 1 moved 2 um east, which widens its pair's channel.
+edit $wide 's/^\(- u_deinterleaver.u_macro1.u_macro fakeram_256x128 + FIXED\) ( 67662 3240 )/\1 ( 69662 3240 )/' \
+    "$work/wide_channel.def"
+expect "floorplan wide channel" FAIL "banks 0 and 1 10.01 um apart, not the channel's 8" \
+    checks/floorplan.py --def "$work/wide_channel.def" $cells $wide_macros $wide_settings --no-scan
+# The wide floorplan held to the released levels' eight 256x64 banks in two rows.
+expect "floorplan wide held to the released macros" FAIL "0/8 fakeram_256x64" \
+    checks/floorplan.py --def $wide $cells $wide_macros $wide_settings --no-scan \
+    --set macro_masters=fakeram_256x64,fakeram7_128x64,fakeram7_64x28 --set bank_master=fakeram_256x64 --set bank_edge= \
+    --set macro_counts=fakeram_256x64,8,fakeram7_128x64,2,fakeram7_64x28,4 \
+    --set pin_channels=fakeram_256x64,8,fakeram7_128x64,8,fakeram7_64x28,8
 
 # SPARE CELLS
 # The test floorplan has one group, in tile 1,0 of 40 um tiles. Its two rows fill under 1 % of a tile, so

@@ -29,6 +29,46 @@ foreach inst [$block getInsts] {
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -balance_levels
 
+# GATES AT ONE LEVEL
+# The tree builder hangs a gate now on a leaf buffer and now one buffer deeper, so the flops of two groups
+# can stand a buffer's delay apart. Where the groups' paths are tight and meet, as in a loop through all
+# of them, the later gates move onto the tree net of the earliest, and the net is repaired with the rest.
+foreach pattern $clock_level_gates {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set level_gates {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend level_gates [list [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] $inst]
+        }
+    }
+    if {[llength $level_gates] == 0} { error "no register group's gate matches $pattern" }
+    set level_gates [lsort -real -index 0 $level_gates]
+    lassign [lindex $level_gates 0] earliest first
+    set level_net [[$first findITerm CLK] getNet]
+    foreach entry [lrange $level_gates 1 end] {
+        lassign $entry arrival inst
+        if {$arrival - $earliest <= $clock_level_tolerance} continue
+        set old_net [[$inst findITerm CLK] getNet]
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $level_net
+        puts [format "%s/CLK moved onto %s, %.1f ps after the earliest gate of %s" [$inst getName] \
+            [$level_net getName] [expr {$arrival - $earliest}] $pattern]
+
+        # Tree buffers left with no load go, up the tree.
+        while {[lsearch [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 1] < 0} {
+            set output [$old_net getFirstOutput]
+            if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} break
+            set driver [$output getInst]
+            set input_net [[$driver findITerm A] getNet]
+            puts "[$driver getName] drives nothing now and goes"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+            set old_net $input_net
+        }
+    }
+}
+
 # TAPS
 # The register tree's clock pins that an SRAM gate may join: those of flops and of register groups' gates
 # on nets fed from the root through tree buffers alone.

@@ -123,7 +123,7 @@ proc place_at {pattern x y orientation {rows_tried {0 -1 1 -2 2 -3 3 -4 4 -5 5 -
 }
 
 # Pin channel depth by macro class, and the placed box of a macro in um.
-set bank_channel [dict get $pin_channels fakeram_256x64]
+set bank_channel [dict get $pin_channels $bank_master]
 set survivor_channel [dict get $pin_channels fakeram7_128x64]
 set corner_channel [dict get $pin_channels fakeram7_64x28]
 proc placed_box {pattern} {
@@ -133,7 +133,7 @@ proc placed_box {pattern} {
     list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
 }
-lassign [master_size fakeram_256x64] bank_width bank_height
+lassign [master_size $bank_master] bank_width bank_height
 lassign [master_size fakeram7_128x64] survivor_width survivor_height
 lassign [master_size fakeram7_64x28] corner_width corner_height
 set bank_block [expr {4 * $bank_width + 2 * $bank_channel + $bank_pair_gap}]
@@ -159,7 +159,54 @@ proc place_banks {bank_x0 north_y south_y} {
     return $channel_x
 }
 
-if {$survivor_site eq "band"} {
+if {$bank_edge ne ""} {
+    # THE WIDE DERIVATIVE'S PLAN (release 4.0)
+    # Each 256x128 holds banks m and m + 4, so the four stand in one row on the bank_edge of the core, as
+    # two pairs mirrored about a shared pin channel, and the strip across the bank block on the other side
+    # is the decoder band. Every macro is flipped so that its read pins lie at the band end of its pin
+    # edge, and its clock pin at the core edge. The bank block and the survivors east of it stand as in
+    # the compact's plan.
+    set bank_x0 [expr {$survivor_x - $survivor_channel - $macro_halo - $bank_block}]
+    if {$bank_edge eq "south"} {
+        set bank_y $core_y0
+        set orientations {R180 MX}
+    } else {
+        set bank_y [expr {$core_y1 - $bank_height}]
+        set orientations {MY R0}
+    }
+    for {set pair 0} {$pair < 2} {incr pair} {
+        set left_x [expr {$bank_x0 + $pair * (2 * $bank_width + $bank_channel + $bank_pair_gap)}]
+        set right_x [expr {$left_x + $bank_width + $bank_channel}]
+        place_at "u_deinterleaver.u_macro[expr {2 * $pair}].u_macro" $left_x $bank_y [lindex $orientations 0]
+        place_at "u_deinterleaver.u_macro[expr {2 * $pair + 1}].u_macro" $right_x $bank_y [lindex $orientations 1]
+    }
+    set bank_bottom 1e9
+    set bank_top 0.0
+    foreach macro {0 1 2 3} {
+        lassign [placed_box u_deinterleaver.u_macro$macro.u_macro] - y0 - y1
+        set bank_bottom [expr {min($bank_bottom, $y0)}]
+        set bank_top [expr {max($bank_top, $y1)}]
+    }
+    foreach {left right} {0 1 2 3} {
+        set channel_x0 [expr {[lindex [placed_box u_deinterleaver.u_macro$left.u_macro] 2] + $macro_halo}]
+        set channel_x1 [expr {[lindex [placed_box u_deinterleaver.u_macro$right.u_macro] 0] - $macro_halo}]
+        lappend channels [list $channel_x0 $bank_bottom $channel_x1 $bank_top]
+    }
+    if {$bank_edge eq "south"} {
+        set band_y0 [expr {$bank_top + $macro_halo}]
+        set band_y1 $core_y1
+    } else {
+        set band_y0 $core_y0
+        set band_y1 [expr {$bank_bottom - $macro_halo}]
+    }
+
+    # Survivor SRAMs, as in the compact's plan.
+    set survivor_y0 [expr {($band_y0 + $band_y1) / 2 - $survivor_height - $survivor_gap / 2}]
+    set top [place_at u_viterbi.u_surv0.u_macro $survivor_x $survivor_y0 R0]
+    set top [place_at u_viterbi.u_surv1.u_macro $survivor_x [row_above [expr {$top + $survivor_gap}]] MX {0 1 2 3 4 5 6 7 8}]
+    lassign [placed_box u_viterbi.u_surv0.u_macro] placed_x survivor_y0
+    lappend channels [list [expr {$placed_x - $survivor_channel}] $survivor_y0 [expr {$placed_x - $macro_halo}] $top]
+} elseif {$survivor_site eq "band"} {
     # THE BASE'S PLAN (releases 1.0 to 2.0)
     # With the base's core the bank block takes 4 x 16.72 + 2 x 10 + 6 = 92.9 um of the east side, and
     # the two bank rows of 42 um leave a decoder band of 59.9 um, which holds the survivor column

@@ -13,7 +13,7 @@ set classes {
     "SRAM enable into gate" {}                                       {\.u_clock_gate\.u_icg/ENA$}
     "mixer multiply"       {}                                        {^u_mixer\.mix_}
     "ACS loop"             {^u_viterbi\.u_acs_array\.}               {^u_viterbi\.u_acs_array\.}
-    "SRAM reads, decoder"  {^u_(deinterleaver\.u_bank|viterbi\.u_surv)\d\.u_macro/} {}
+    "SRAM reads, decoder"  {^u_(deinterleaver\.u_(bank|macro)|viterbi\.u_surv)\d\.u_macro/} {}
     "SRAM reads, corner turn" {^u_corner_turn\.u_ram_..\.u_macro/}  {}
     "FFT work registers"   {}                                        {^u_(bank_fft|tone_fft)\.}
     "tone energy and ranks" {}                                       {^u_(tone_energy|rank_sorter)\.}

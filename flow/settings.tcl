@@ -8,6 +8,7 @@ set cell_lefs [list \
     $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x28}
+set macro_counts {fakeram_256x64 8 fakeram7_128x64 2 fakeram7_64x28 4}   ;# instances of each
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -33,6 +34,8 @@ set macro_halo 2.0
 set macro_pin_tracks {0.012 0.048}   ;# offset and pitch of the M4 tracks that the SRAM pins sit on
 # Depth of the pin channel in front of each macro class's pin edge; a bank pair shares one.
 set pin_channels {fakeram_256x64 10.0 fakeram7_128x64 10.0 fakeram7_64x28 10.0}
+set bank_master fakeram_256x64  ;# the deinterleaver's macro class
+set bank_edge {}                ;# core edge of a single row of tall banks; empty, a north and a south row
 set survivor_site band          ;# survivor column in the decoder band, or east of the bank block
 set bank_pair_gap 6.0           ;# back to back, halos and a strip for routing
 set column_centre 0.40          ;# 64x28 column, share of the core width from the west edge
@@ -103,6 +106,10 @@ set clock_macro_wire_delay 0.3   ;# ps a um from the SRAM gate to the SRAM's pin
 set clock_macro_reach 25.0       ;# um past the nearest tap to the SRAM's pin
 set clock_macro_wire_weight 0.2  ;# ps a um, to prefer the nearer of two taps alike
 set clock_macro_gates_per_net 4
+# Register groups' gates, by name pattern, that the tree must clock at one level: any that arrives over
+# clock_level_tolerance later than the earliest of its set moves onto that one's tree net.
+set clock_level_gates {}
+set clock_level_tolerance 20.0   ;# ps
 set hold_margin 10              ;# ps over the 5 ps hold uncertainty
 set port_hold_margin 15         ;# ps more on paths from input ports
 set setup_margin 0

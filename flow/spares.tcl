@@ -137,6 +137,7 @@ proc place_spare_cells {} {
                     lassign $row y0 orient spans
                     foreach span $spans {
                         lassign $span f0 f1
+                        if {$f1 - $f0 < $width - 1e-6} continue
                         set x [expr {min(max($centre_x - $width / 2, $f0), $f1 - $width)}]
                         set x [expr {$core_x0 + ceil(($x - $core_x0) / $::site_width - 1e-6) * $::site_width}]
                         # A span that ends between sites takes the cell one site further west.
