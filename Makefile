@@ -289,8 +289,11 @@ signoff: views
 	$(MAKE) --no-print-directory GRADE=wide checks CHECK_BUILD=$(WIDE)_flight; own_wide_flight=$$?; \
 	$(MAKE) --no-print-directory xprop; xprop=$$?; \
 	$(MAKE) --no-print-directory capture-assertions; capture=$$?; \
+	$(MAKE) --no-print-directory xprop-wide; xprop_wide=$$?; \
+	$(MAKE) --no-print-directory capture-assertions-wide; capture_wide=$$?; \
 	for status in $$base $$flight $$fast $$compact $$compact_flight $$wide $$wide_flight $$own $$own_flight \
-		$$own_fast $$own_compact $$own_compact_flight $$own_wide $$own_wide_flight $$xprop $$capture; do \
+		$$own_fast $$own_compact $$own_compact_flight $$own_wide $$own_wide_flight $$xprop $$capture $$xprop_wide \
+		$$capture_wide; do \
 		[ $$status -eq 0 ] || exit 1; done
 # The flight stepping of the base, or of the compact or the wide derivative with GRADE=compact or GRADE=wide.
 FLIGHT_CONFIG := signoff/$(DESIGN)$(OUT_SUFFIX)_flight.toml
@@ -326,6 +329,20 @@ check-compact-floorplan:
 		{ echo "FAIL held to the base's settings, the check did not fail on die and utilization:"; \
 		  tail -n 1 $(COMPACT)/floorplan_as_base.log; exit 1; }; \
 	echo "held to the base's settings the compact fails as it must: $$(tail -n 1 $(COMPACT)/floorplan_as_base.log)"
+# The wide derivative's placed design against its own settings, and against the compact's, where it must
+# fail: the compact's settings count eight 256x64 banks and give the 256x128 no channel.
+WIDE_CHECK_LEFS := $(foreach lef,$(filter-out %/fakeram_256x64.lef %/fakeram_256x128.lef,$(STREAM_LEFS)) \
+	$(PLATFORM)/lef/fakeram_256x128.lef,--lef $(lef))
+.PHONY: check-wide-floorplan
+check-wide-floorplan:
+	$(MAKE) --no-print-directory GRADE=wide check-floorplan
+	@if python3 checks/floorplan.py --def $(WIDE)/2_place.def $(WIDE_CHECK_LEFS) --settings flow/settings.tcl \
+		--settings flow/compact.tcl > $(WIDE)/floorplan_as_compact.log 2>&1; then \
+		echo "FAIL the wide derivative's placed design passed when held to the compact's settings"; exit 1; fi; \
+	grep -q "^FAIL floorplan .*macro count, pin channel, macro positions" $(WIDE)/floorplan_as_compact.log || \
+		{ echo "FAIL held to the compact's settings, the check did not fail on the macros:"; \
+		  tail -n 1 $(WIDE)/floorplan_as_compact.log; exit 1; }; \
+	echo "held to the compact's settings the wide derivative fails as it must: $$(tail -n 1 $(WIDE)/floorplan_as_compact.log)"
 check-selftest:
 	checks/selftest.sh
 # The grade's design description is the base's with the grade's periods.
@@ -334,10 +351,20 @@ check-grade:
 		--limits signoff/$(DESIGN)_fast.limits.toml
 xprop:
 	checks/xprop.sh --work build/checks/xprop
+# The wide derivative's RTL, from its design description.
+.PHONY: xprop-wide
+xprop-wide:
+	checks/xprop.sh --design designs/$(DESIGN)_wide.json --work build/checks/xprop_wide
 # Each capture of SRAM read data, moved one cycle later, must fail its assertion.
 .PHONY: capture-assertions
 capture-assertions:
 	checks/capture_assertions.sh --work build/checks/capture
+# On the wide derivative's RTL: the low half captured a cycle late, merges moved ahead of their partners'
+# writes, and the wide read captured a cycle late.
+.PHONY: capture-assertions-wide
+capture-assertions-wide:
+	checks/capture_assertions.sh --design designs/$(DESIGN)_wide.json --mutants checks/capture_mutants_wide.txt \
+		--work build/checks/capture_wide
 
 # FINISHED-LAYOUT CHECKS
 # The targets that the sign-off command does not measure, on a finished layout with its grade's
@@ -370,15 +397,26 @@ checks:
 # Every item runs whatever the others gave, so that one run shows all failures. Items that need the
 # placed design count as failed without it, rather than start the flow again. The 1 GHz grade is taken
 # through global placement, its equivalence proof and its early sign-off too, and the compact through
-# global placement, its floorplan check and its early sign-off.
+# global placement, its floorplan check and its early sign-off. The wide derivative, whose RTL differs, has
+# its own sign-off checks of the RTL, synthesis, global placement, equivalence proof, floorplan check, early
+# sign-off, four-state check and capture assertions.
+# The items run in four lanes side by side, each lane in its order, because one after another they took
+# about 30 minutes. The items that need a level's placed design share its lane, and the compact follows the
+# base because it places the base's netlist.
 CI_LOGS := build/ci
 SIGNOFF_JOBS ?= 8
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
-CI_ITEMS := ci-signoff ci-model place equiv ci-early check-floorplan check-grade fast-place fast-equiv \
-	fast-early compact-place check-compact-floorplan compact-early xprop capture-assertions check-selftest
+CI_LANES := rtl wide_rtl base fast_wide
+CI_LANE_rtl := ci-signoff ci-model check-grade xprop capture-assertions check-selftest
+CI_LANE_wide_rtl := wide-ci-signoff xprop-wide capture-assertions-wide
+CI_LANE_base := place equiv ci-early check-floorplan compact-place check-compact-floorplan compact-early
+CI_LANE_fast_wide := fast-place fast-equiv fast-early wide-synth wide-place wide-equiv check-wide-floorplan \
+	wide-early
+CI_ITEMS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 CI_AFTER_PLACE := equiv ci-early check-floorplan
 CI_AFTER_FAST_PLACE := fast-equiv fast-early
 CI_AFTER_COMPACT_PLACE := check-compact-floorplan compact-early
+CI_AFTER_WIDE_SYNTH := wide-place wide-equiv check-wide-floorplan wide-early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci_checks
@@ -398,12 +436,45 @@ compact-place:
 	$(MAKE) --no-print-directory GRADE=compact place
 compact-early:
 	$(MAKE) --no-print-directory GRADE=compact ci-early
+.PHONY: wide-ci-signoff wide-synth wide-place wide-equiv wide-early
+wide-ci-signoff:
+	$(SIGNOFF) run signoff/$(DESIGN)_wide.toml -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_CHECKS) \
+		--out build/signoff/ci_checks_wide
+wide-synth:
+	$(MAKE) --no-print-directory GRADE=wide synth
+wide-place:
+	$(MAKE) --no-print-directory GRADE=wide place
+wide-equiv:
+	$(MAKE) --no-print-directory GRADE=wide equiv
+wide-early:
+	$(MAKE) --no-print-directory GRADE=wide ci-early
 
 ci:
 	@mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; placed=1; fast_placed=1; compact_placed=1; \
+	@rm -f $(CI_LOGS)/*.result
+	@start=$$(date +%s); pids=""; \
+	$(foreach lane,$(CI_LANES),$(MAKE) --no-print-directory ci-lane CI_LANE_ITEMS="$(CI_LANE_$(lane))" \
+		> $(CI_LOGS)/lane_$(lane).log 2>&1 & pids="$$pids $$!"; ) \
+	for pid in $$pids; do wait $$pid; done; \
+	passed=0; failed=0; \
 	for item in $(CI_ITEMS); do \
+		if [ ! -s $(CI_LOGS)/$$item.result ]; then \
+			printf "FAIL  %-24s no result, see $(CI_LOGS)/lane_*.log\n" $$item > $(CI_LOGS)/$$item.result; fi; \
+		cat $(CI_LOGS)/$$item.result; \
+		if head -n 1 $(CI_LOGS)/$$item.result | grep -q "^PASS"; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "all items in $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# One lane: its items one after another, each with its time and, on a failure, the end of its log.
+.PHONY: ci-lane
+ci-lane:
+	@placed=1; fast_placed=1; compact_placed=1; wide_placed=1; \
+	for item in $(CI_LANE_ITEMS); do \
 		log=$(CI_LOGS)/$$item.log; \
+		result=$(CI_LOGS)/$$item.result; \
 		start=$$(date +%s); \
 		if [ $$placed -eq 0 ] && echo " $(CI_AFTER_PLACE) " | grep -q " $$item "; then \
 			echo "not run, because the flow stopped before placement" > $$log; status=1; \
@@ -411,24 +482,24 @@ ci:
 			echo "not run, because the grade's flow stopped before placement" > $$log; status=1; \
 		elif [ $$compact_placed -eq 0 ] && echo " $(CI_AFTER_COMPACT_PLACE) " | grep -q " $$item "; then \
 			echo "not run, because the compact's flow stopped before placement" > $$log; status=1; \
+		elif [ $$wide_placed -eq 0 ] && echo " $(CI_AFTER_WIDE_SYNTH) " | grep -q " $$item "; then \
+			echo "not run, because the derivative's flow stopped before placement" > $$log; status=1; \
 		else \
 			$(MAKE) --no-print-directory $$item > $$log 2>&1; status=$$?; \
 		fi; \
 		seconds=$$(( $$(date +%s) - start )); \
 		if [ $$status -eq 0 ]; then \
-			passed=$$((passed + 1)); \
-			printf "PASS  %-16s %5d s\n" $$item $$seconds; \
+			printf "PASS  %-24s %5d s\n" $$item $$seconds > $$result; \
 		else \
-			failed=$$((failed + 1)); \
 			if [ $$item = place ]; then placed=0; log=$$(ls -t $(BUILD)/*.log | head -n 1); fi; \
 			if [ $$item = fast-place ]; then fast_placed=0; log=$$(ls -t $(FAST)/*.log | head -n 1); fi; \
 			if [ $$item = compact-place ]; then compact_placed=0; log=$$(ls -t $(COMPACT)/*.log | head -n 1); fi; \
-			printf "FAIL  %-16s %5d s  %s\n" $$item $$seconds $$log; \
-			tail -n 15 $$log | sed 's/^/      /'; \
+			if [ $$item = wide-synth ] || [ $$item = wide-place ]; then \
+				wide_placed=0; log=$$(ls -t $(WIDE)/*.log | head -n 1); fi; \
+			{ printf "FAIL  %-24s %5d s  %s\n" $$item $$seconds $$log; \
+			  tail -n 15 $$log | sed 's/^/      /'; } > $$result; \
 		fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	done
 
 # The run log stays, because the run records are written from it.
 clean:

@@ -2,7 +2,7 @@
 set -u
 name=xprop
 here=$(dirname "$0")
-usage="usage: xprop.sh [--simulator HOOK] --work DIR [--source FILE...]"
+usage="usage: xprop.sh [--simulator HOOK] --work DIR [--design JSON | --source FILE...]"
 
 fail() {
     echo "FAIL $name - $*"
@@ -11,12 +11,14 @@ fail() {
 
 simulator="${SIMULATOR:-$here/../tools/simulate.sh}"
 work=""
+design=""
 sources=""
 while [ $# -gt 0 ]; do
     [ $# -ge 2 ] || { echo "$usage"; fail "cannot run: $1 needs a value"; }
     case "$1" in
         --simulator) simulator=$2 ;;
         --work) work=$2 ;;
+        --design) design=$2 ;;
         --source) sources="$sources $2" ;;
         *) echo "$usage"; fail "cannot run: unknown argument $1" ;;
     esac
@@ -24,6 +26,16 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$work" ] || { echo "$usage"; fail "cannot run: --work missing"; }
 [ -x "$simulator" ] || fail "cannot run: simulator hook $simulator not found"
+
+# The released levels' RTL is every file in rtl/, a derivative's the file list of its design description.
+if [ -n "$design" ]; then
+    [ -z "$sources" ] || fail "cannot run: --design and --source together"
+    [ -r "$design" ] || fail "cannot run: design description $design not found"
+    rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+        fail "cannot run: no file list in $design"
+    [ -n "$rtl" ] || fail "cannot run: no file list in $design"
+    sources="$rtl $(ls rtl/macros/*.v 2>/dev/null) tb/sim_cells.v $here/sim_sram_gate_cell.v"
+fi
 [ -n "$sources" ] || sources="$(ls rtl/*.v rtl/macros/*.v 2>/dev/null) tb/sim_cells.v $here/sim_sram_gate_cell.v"
 
 # SOURCES
