@@ -10,8 +10,9 @@ against the requirements after the RTL was written, and each was run on the
 RTL of that time, where both failed. R14 to R18 come from the review of the
 plan for release 1.2 (spare cells and the header check revision), R19 to
 R22 from the review of the plan for release 2.0 (SRAM clock gating and the
-header check in the RTL), and R23 to R25 from the review of the plan for
-release 3.0 (the compact outline). Three more cases from the reading for release 1.2
+header check in the RTL), R23 to R25 from the review of the plan for
+release 3.0 (the compact outline), and R26 to R30 from the review of the plan
+for release 4.0 (the wide deinterleaver macros). Three more cases from the reading for release 1.2
 were already handled; they are listed after the table.
 
 .. list-table::
@@ -303,6 +304,65 @@ were already handled; they are listed after the table.
        utilization, pin channel, macro positions, spare cells, north
        window); self-test cases "held to other figures" and "corner-turn
        macro moved"; the check on both compact levels in the release run
+   * - R26
+     - With the memory chosen by a top-level parameter whose default keeps the
+       released levels' eight 256x64 banks, the locked testbench, which
+       instantiates the top with no override, would elaborate the eight banks
+       for the derivative too. Its bench, coverage and mutants would never
+       reach the wide macros or the read-modify-write, and its netlist, which
+       holds four 256x128, would fail equivalence to that RTL.
+     - medium
+     - The memory is chosen by each level's own design description and file
+       list. The derivative has its own deinterleaver and macro wrapper under
+       the module names that the top instantiates; the released files are
+       unchanged.
+     - the sign-off command's bench, coverage and mutants on the derivative's
+       design description (``sram_256x128`` and the read-modify-write
+       covered); equivalence of the derivative's netlists to its own RTL
+   * - R27
+     - CI ran the testbench, coverage and mutants only on the released RTL, so
+       a low half captured a cycle late would pass synthesis, equivalence
+       (to the broken RTL), placement and early sign-off.
+     - medium
+     - CI runs the derivative's own lock, design, bench, coverage and mutants
+       checks, and the moved captures and merge on its RTL.
+     - CI items ``wide-ci-signoff`` and ``capture-assertions-wide`` from a
+       clean clone
+   * - R28
+     - The 16 um channel fallback widens the bank block from 86.88 to 102.88
+       um. With the survivors and the egress strip east, the strip west of the
+       banks falls from 38.2 to 22.2 um, which cannot hold the corner-turn
+       column (24.6 um with its channel and halo) and the mixer, and puts
+       ``core_clk`` and the south scan pins within the block's span.
+     - medium
+     - In this arrangement the channel depth is at most about 12 um, chosen at
+       global route from the overflow and the congestion at the channel
+       exits. Anything deeper is a different floorplan with its own regions
+       and pins.
+     - run r19 (overflow and congestion at the channel exits for each
+       floorplan tried)
+   * - R29
+     - In ``reset_epoch`` the first hop's epoch moves wp to 9 with the frame's
+       flag cleared, so the first word is a merge whose partner was never
+       written. An assertion that seven words always lie between a word and
+       its partner fires on a locked case.
+     - low
+     - The partner invariant and its assertion hold only while the frame's
+       flag is set. A broken frame's merge takes whatever the low half holds,
+       and the frame is never queued.
+     - the partner assertion in every bench run of the derivative (the locked
+       cases ``reset_epoch`` and ``malformed`` among them), seen to fail once
+       on merges moved to wp 0 to 7, ahead of their partners
+   * - R30
+     - The plan counted 12 macros a slice and a saving of 0.5 mW. 4 + 4 + 2 is
+       10, so 64 fewer on the chip and four fewer gates and clock sinks.
+       Accesses fall from 272 to 152 a frame with the merge reads counted,
+       and each macro leaks 0.13 mW.
+     - low
+     - Figures corrected (about 1.1 mW less), and the floorplan check counts
+       each level's macros by class.
+     - the derivative's power split against the compact's; the floorplan
+       check on every level
 
 Cases found already handled:
 

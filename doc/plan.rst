@@ -756,3 +756,199 @@ Pins keep their sides and layers. They were placed once by the floorplan's
 own rules for the compact's edges (floorplan C), and from then on they are
 held by the compact's own pin plan, ``flow/pins_compact.lef``, written by
 ``flow/pin_plan.py`` from that abstract.
+
+Wide deinterleaver macros (release 4.0)
+---------------------------------------
+
+The wide derivative keeps the deinterleaver's metrics in four
+``fakeram_256x128`` instead of eight ``fakeram_256x64``. Macro m holds bank m
+in its low half and bank m + 4 in its high half, so the decoder's two reads of
+a step come from one macro in one access. It is built from its own RTL and
+synthesized netlist by ``make GRADE=wide``, with ``flow/wide.tcl`` over the
+compact's settings, in the compact's core of 165.834 x 132.84 um (60.0%
+starting utilization, die 23,671 um2), and has a flight stepping of its own.
+The macro area is the compact's, 6,691 um2 in 10 macros: 4 x 14.63 x 6.0,
+4 x 16.72 x 84.0 and 2 x 16.72 x 21.6 um.
+
+Bank row
+~~~~~~~~
+
+Each 256x128 is the footprint of two stacked 256x64, 84 um tall, with 267
+signal pins on M4 along its west edge: ``rd_out`` over the lowest 37 um,
+``wd_in`` from 39 to 76 um, then address and controls, and ``clk`` at
+83.6 um. Two such macros cannot stand one above the other in a 132.84 um
+core, so the four stand in one row on the south edge of the core, in the
+compact bank block's place (x 42.93 to 129.81 um), as two pairs each mirrored
+about a shared pin channel and the pairs back to back with their halos. The
+strip above them, y 89.24 um to the core's top edge (46.30 um, after the
+banks moved up two rows to put their pins on the M4 tracks), takes the place
+of the compact's band between the bank rows.
+
+We put the row on the south edge because the band then lies under the north
+pins and beside the survivors and the east pins, all where the compact has
+them. Every macro is flipped top to bottom (R180 west of its channel, MX east
+of it), so that its 128 read pins lie at the band end of its pin edge and its
+clock pin at the core edge:
+
+- the read data are the decoder's input and the bulk of the channel's wires,
+  and at the band end they stay within 37 um of the channel's exit; flipped
+  the other way, all 128 would start 47 to 84 um from it;
+- the clock pin is one wire. Its strong buffer stands beside the pin, and its
+  gate hangs on a free register-tree tap within reach, as in release 2.0, and
+  drives the buffer over the macro on the clock layers (M5, M6).
+
+Pin channels
+~~~~~~~~~~~~
+
+Each pair's channel serves 2 x 267 pins over 84 um and opens only at the
+band, twice the wires of each compact channel's exit (2 x 139 over 42 um). At
+the compact's 32.8 usable vertical tracks a um, every pin would have a
+vertical track in the channel at 16.3 um, but that depth leaves no room west
+of the bank block for the corner-turn column (design review R28), so at most
+12 um was tried. The global route decided (run r19): at 12 um and at 8 um the
+channels stayed half used (mean congestion 49 to 53% on the open router's
+map), because most of the wires leave over the macros on M5 to M7 at either
+depth, and the heat gathers at the exits and along the band's lower edge,
+where those wires turn. The exits were no more congested at 8 um (means of 73
+and 79%, against 73 and 80% at 12 um), and 8 um gives back 665 um2 of rows
+and keeps the bank block, the pins and the corner-turn column where the
+compact has them. The bank channels are 8 um, as are the survivor and
+corner-turn channels.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+Blocked core area by item, counted once each in the order given, on a 0.02 um
+raster (``runs/floorplan_figures.py``) of the wide derivative's floorplan B
+(run r19) and the compact's floorplan C (run r17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - wide
+     - compact
+   * - macros
+     - 6,693 um2
+     - 6,693 um2
+   * - 2 um halos, outside the macros
+     - 2,105 um2
+     - 2,356 um2
+   * - bank pin channels, beyond the halos
+     - 669 um2 (two channels of 8 um, 336 and 333 um2)
+     - 669 um2 (four channels of 8 um)
+   * - survivor pin channel, beyond the halos
+     - 259 um2
+     - 259 um2
+   * - corner-turn pin channel, beyond the halos
+     - 144 um2
+     - 144 um2
+   * - open core
+     - 12,161 um2
+     - 11,910 um2
+
+Two tall channels block as much as four short ones, and one bank row has
+fewer halo edges inside the core than two, which gives back 251 um2. By the
+spare check's tile query the free rows are 11,983 um2 against the compact's
+11,724 um2, and the placed cells fill them to 58.6% at placement (7,017 um2)
+and 62.0% after the tree and repair (7,431 um2), against the compact's 59.8%
+and 63.8%.
+
+Band and macro places
+~~~~~~~~~~~~~~~~~~~~~
+
+With the bank block at the compact's x, the other places follow as in the
+compact, counted from the banks as placed:
+
+- the survivor column east of the bank block beside the 12 um egress strip,
+  centred on the band (y 88.56 to 135.00 um), pins west with its own 8 um
+  channel;
+- the corner-turn column at 0.14 of the core width, in the strip west of the
+  bank block;
+- the north pin window at 0.16 to 0.22 of the core width, over that strip;
+- spare cells in the same 20 um tiles, a group in each of the 40 tiles with
+  20% of free rows or more (460 cells, 0.96% of the finished cells); the 16
+  tiles over the bank row have none.
+
+ACS region
+~~~~~~~~~~
+
+The fence follows the compact's floorplan C rule: the array's registers and
+clock gates with the logic whose loads all lie in the array (5,371 cells,
+771.0 um2) at 65%, which gives 25.6 x 46.3 um at the band's east end,
+beside the survivor channel. There it stands over part of the east pair's
+channel exit. Three floorplans were judged at placement and global route
+(run r19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - channels, fence
+     - free rows, placed fill
+     - ACS loop placed, worst placed
+     - gcells at 90% or more: map, exits
+     - after global route
+   * - A
+     - 12 um, band's east end
+     - 11,318 um2, 62.0%
+     - +157.3, +12.4 ps
+     - 10,333; 17 and 55 (exits 12 um wide)
+     - overflow 2, mended by rerouting
+   * - B
+     - 8 um, band's east end
+     - 11,983 um2, 58.6%
+     - +167.1, +8.2 ps
+     - 8,962; 7 and 13
+     - overflow 1, mended by rerouting
+   * - C
+     - 8 um, centred between the two exits
+     - 11,983 um2, 58.6%
+     - +159.6, +6.0 ps
+     - 9,064; 7 and 20
+     - no overflow
+
+B is kept. C tested whether the fence heats the east exit: moved off it, the
+exit stayed as hot and the map came out the same, while the ACS loop lost
+7.5 ps at placement and the survivors' write data gained about 40 um of wire.
+The congestion map is read with the supply grid in place, because the router
+sees it.
+
+Tree
+~~~~
+
+After the tree the ACS loop of B kept only +54.6 ps: the tree builder hung
+three of the array's eight group gates one buffer deeper than the rest, so
+their flops came about 40 ps late, and the launch and capture of the worst
+loop path stood 58.7 ps apart after pessimism removal. The loop runs through
+every group, so the groups' gates must be clocked at one level. The tree step
+takes the gates named by ``clock_level_gates`` (here
+``u_viterbi.u_acs_array.g_group*``) and moves any that arrives over 20 ps
+after the earliest onto the earliest one's tree net, removing the tree
+buffers that are left without a load. The gates then arrive within 5 ps of
+each other and the loop keeps +148.9 ps. Bounding the tree builder's skew
+instead (``-max_skew`` of 30 ps) balanced the array too, but raised every
+arrival by about 60 ps and broke the 350 ps insertion delay limit. The tone
+energy sums' launch and capture gates hang at one level, with subtrees 5 ps
+apart.
+
+What stays
+~~~~~~~~~~
+
+The tree rule of release 2.0 for the 10 macro gates (two to a tree net),
+insertion delay of at most 350 ps (297.3 ps), clock transition of 80 ps
+(66.6 ps), every SRAM-input hold end positive at FF (+11.6 ps), the repair
+margins of the base, scan chains stitched by location and the power grid at
+the base's pitch. The bank gates hang 53 to 71 um from their clock pins,
+within the floorplan check's 90 um. Sign-off's timing and electrical checks
+pass with +37.7 ps of setup and +9.4 ps of hold, and the flight ECO adds 26
+cells (0.05%). Every one of the 107 pins of the compact's pin plan stands
+clear of the bank row, so ``flow/pins_compact.lef`` holds the derivative's
+pins too and it needs no plan of its own.
+
+The floorplan check counts each level's macros by class from its settings
+(``macro_counts``: 4 of 64x28, 4 of 256x128 and 2 of 128x64 here, 4, 8 and 2
+in the released levels) and, for a single bank row, holds the banks to their
+edge, their channel and pair gap and their read pins at the band end. ``make
+check-wide-floorplan`` runs it on the derivative's placed design and sees it
+fail against the compact's settings.

@@ -524,6 +524,174 @@ in ``checks/capture_mutants.txt``; each copy must fail at the line of its
 assertion. All four do. The self-test gives it an edit that leaves the capture
 in place, which must not count as caught.
 
+Wide derivative
+---------------
+
+The derivative ``saimaa_demod_wide`` of release 4.0 keeps the metric words in
+four ``fakeram_256x128`` macros instead of eight ``fakeram_256x64``. Macro m
+holds bank m in its low half and bank m + 4 in its high half, so one read
+serves a decoder step. A word at wp 0 to 7 is written whole, and a word at wp
+8 to 15 is merged with the low half of its macro word by a read-modify-write.
+Its RTL is the released files with ``rtl/wide/deinterleaver.v`` and
+``rtl/wide/sram_256x128.v`` in place of ``rtl/deinterleaver.v`` and
+``rtl/sram_256x64.v``, as its design description
+``designs/saimaa_demod_wide.json`` lists them. The bench and the cases run on
+it unchanged. Every check below takes the file list from that description, so
+none of them can fall back to the eight-bank memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result (run s23)
+   * - bench, coverage and mutants
+     - ``signoff run signoff/saimaa_demod_wide.toml --only
+       lock,design,bench,coverage,mutants`` (CI item ``wide-ci-signoff``)
+     - 16 of 16 bench items, ``frame_latency_cycles`` 267; coverage and
+       mutants as below
+   * - capture assertions
+     - ``make capture-assertions-wide``
+     - 3 of 3 moved captures caught
+   * - four-state check
+     - ``make xprop-wide``
+     - 940 samples, none unknown
+   * - equivalence
+     - ``make GRADE=wide equiv``
+     - placed netlist equal to the derivative's RTL, 10 macros compared at
+       their pins
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Run s23 ran ``signoff run signoff/saimaa_demod_wide.toml -j 8 --only
+coverage,mutants``. Coverage took 76 s and mutants 320 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - bar
+   * - lines
+     - 99.41% (846 of 851)
+     - 90%
+   * - branches
+     - 99.20% (371 of 374)
+     - 90%
+   * - mutants over all modules
+     - 30 of 30 caught (one more proved equivalent, one set aside and
+       redrawn)
+     - 26 of 30
+   * - mutants in control logic
+     - 19 of 20 caught
+     - 14 of 20
+
+The five lines left uncovered (``rtl/egress.v`` 202 and 203, ``rtl/mixer.v``
+245, 246 and 248) are also uncovered on the released RTL in the CI runs of
+run s23. No line or branch of ``rtl/wide/`` is uncovered. Over the twelve
+entries the merge read and the low-half capture each ran 9,904 times, and
+the partner assertion was checked on 8,120 of those merges. The other 1,784 were merges
+in frames without the whole flag, as in ``reset_epoch`` and ``malformed``.
+The draw took four mutants in the derivative's files, all caught:
+
+- ``u_macro1.we_in`` of ``sram_256x128`` stuck at 0 (``single_frame``)
+- ``macro_read[0]`` stuck at 1 (``single_frame``)
+- a constant bit inverted in the return of ``merge_phase`` to
+  ``MERGE_READ`` after the write (``single_frame``)
+- ``ev_overrun`` with ``stream_hit & ~read_dropped`` stuck at 1
+  (``single_frame``)
+
+The wrapper ``sram_256x128`` has no procedure or branch, so the line figures
+do not count it. We built the coverage bench again with toggle coverage
+instead of line coverage, and ran it on ``single_frame``, ``workload`` and
+the ``malformed`` entry. These three runs toggled 536 of the wrapper's 538
+bits, all but ``scan_en``, which the bench holds at 0.
+
+The second entry of the write queue is loaded in the derivative (17 times in
+those three runs), because a merge can hold the head for up to six cycles.
+In the released RTL it never is. The mutant that inverts ``~valid1`` in
+``rtl/write_queue.v`` survived there in run s02, and the released RTL's CI
+run now sets it aside as an unused read, but here ``workload`` catches it.
+
+One mutant survived, as it does on the released RTL in CI: the enable of
+the ``words_dropped`` counter's clock gate stuck at 1 (``rtl/egress.v`` line
+166). With the gate always open the counter loads its own value, so only the
+power changes, and no test at the ports can catch it. It stays a listed miss.
+
+Capture and merge assertions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative adds two assertions in its deinterleaver, and the bank
+reader's capture assertion covers the wide read, because the chip enable of
+macro m drives ``bank_ce`` m and m + 4. ``make capture-assertions-wide`` runs
+``single_frame`` on the derivative's RTL, which must pass, and then on one
+copy for each edit of ``checks/capture_mutants_wide.txt``. Each copy must
+fail at the line of its assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - what it holds
+     - edit
+     - seen to fail (run s23)
+   * - ``assert ($past(merge_read) && $past(macro_ce[head_macro]))``
+     - the low half is captured in the cycle after the merge read, with the
+       macro's chip enable high
+     - ``low_capture`` taken from a register of ``merge_capture``, one cycle
+       later
+     - 80 times, ``single_frame`` fails
+   * - ``assert ((row_position > partner_wp) && ...)``
+     - while the frame's whole flag is set, the partner word wp - 8 was
+       requested before the merged word and does not wait behind the head
+     - ``head_merge`` inverted, so merges fall on wp 0 to 7, ahead of their
+       partners' writes
+     - 64 times, ``single_frame`` fails
+   * - ``assert ($past(bank_ce[bank]))`` in ``rtl/bank_reader.v``
+     - the wide read is captured in the cycle after the macro's chip enable
+       was high
+     - the released edit, capture taken from ``sram_valid`` one cycle later
+     - 16 times, ``single_frame`` fails
+
+The capture script with a wide edit that leaves the merge where it is
+reports 0 of 1 caught and fails, and it refuses an edit of a file that is
+not in the level's list. The four-state check fails on a design description
+whose only file is the stand-in top without a status reset.
+
+Equivalence and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and the equivalence proof read the derivative's SRAM list from
+``SRAM_MACROS``, which the Makefile sets for ``GRADE=wide``. In run s23 the
+synthesized and the placed netlists were each proved equal to the
+derivative's RTL in 30 s on four threads, and ``make GRADE=wide equiv``
+passed in CI from a clean clone. Without the list the reference cannot be
+built, because ``fakeram_256x128`` is unknown, and the synthesized netlist
+held to the released RTL gives no proof (a ``fakeram_256x64`` with no
+partner). The scan shift check takes the macro models from ``rtl/macros/``,
+the wide one among them. On the placed netlist of run s23 and on the
+routed netlist of run r19 it shifted through all 16 chains (9,510 flops, the
+longest 597). It fails to elaborate with the 256x64 model in place of the
+256x128.
+
+CI runs the derivative's items ``wide-ci-signoff``, ``xprop-wide``,
+``capture-assertions-wide``, ``wide-synth``, ``wide-place``, ``wide-equiv``,
+``check-wide-floorplan`` and ``wide-early``. With the items in four lanes
+side by side, all 24 passed in 12.6 minutes on a shared machine (run s23),
+where one after another they had taken 29.5.
+
+Not checked on the derivative:
+
+- The second half of the partner assertion, a partner that waits behind the
+  head, is never seen to fail. Words are queued in the order requested, and
+  no single edit that we found puts the partner behind its merge.
+- The first half is implied by the assertion's own condition for a merge at
+  wp 8 to 15, so it fails only when merges fall on the wrong wp.
+- The capture and merge edits run on ``single_frame`` only.
+- The other finished-layout checks of ``make GRADE=wide checks`` were not
+  run with these checks.
+
 What is not checked
 -------------------
 

@@ -187,6 +187,47 @@ macros' 6,691 um2. ``-`` means the stage does not measure the column.
      - 48,399
      - 7,483
      - ``r17_compact_floorplans.rst``
+   * - r19 A
+     - finish; the wide derivative, 12 um bank channels
+     - +28.9
+     - 0
+     - +6.2
+     - 2, rerouted
+     - 0
+     - 48,267
+     - 7,464
+     - ``r19_wide_floorplans.rst``
+   * - r19 B
+     - finish; the wide derivative, 8 um bank channels, kept
+     - +35.9
+     - 0
+     - +9.3
+     - 1, rerouted
+     - 0
+     - 47,885
+     - 7,446
+     - ``r19_wide_floorplans.rst``
+   * - r19 C
+     - finish; B with the ACS fence between the channel exits
+     - +38.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 47,854
+     - 7,436
+     - ``r19_wide_floorplans.rst``
+   * - r19 B2
+     - finish, then sign-off's slack and electrical checks and the flight
+       ECO; B with the ACS array's group gates at one tree level
+     - +30.4
+     - 0
+     - +9.2
+     - 6, rerouted
+     - 0
+     - 47,811
+     - 7,431
+     - ``r19_wide_floorplans.rst``
 
 Function runs of the sign-off command:
 
@@ -333,6 +374,15 @@ Function runs of the sign-off command:
        (30), compact (30) and compact flight (31); own checks, four-state and
        capture assertions pass; 145.7 minutes
      - ``s22_release.rst``
+   * - s23
+     - the wide derivative's RTL: the sign-off command's coverage and
+       mutants, capture assertions, four-state check, equivalence and scan
+       shift of its placed netlist; CI timed from clean clones, one item
+       after another and in four lanes
+     - coverage 99.41% of lines, 99.20% of branches; mutants 30 of 30 and
+       19 of 20; 3 of 3 moved captures caught; CI 24 of 24 in 12.6 minutes
+       in lanes (29.5 one after another)
+     - ``s23_wide_rtl_checks.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
