@@ -216,10 +216,15 @@ expect "scan_shift closed clock gate" FAIL "pattern lost on chain 1" \
 # X PROPAGATION
 expect "xprop status without reset" FAIL "are X or Z after reset" \
     checks/xprop.sh --simulator "$simulator" --work "$work/xprop_bad" --source tests/checks/xprop/unreset_status.v
+expect "xprop design description without reset" FAIL "are X or Z after reset" \
+    checks/xprop.sh --simulator "$simulator" --work "$work/xprop_bad_design" --design tests/checks/xprop/unreset_status.json
 
 # CAPTURE ASSERTIONS
 expect "capture assertions unmoved capture" FAIL "0 of 1 moved captures caught" \
     checks/capture_assertions.sh --simulator "$simulator" --work "$work/capture_bad" --mutants tests/checks/capture/unmoved.txt
+expect "capture assertions unmoved wide capture" FAIL "0 of 1 moved captures caught" \
+    checks/capture_assertions.sh --simulator "$simulator" --work "$work/capture_bad_wide" \
+    --design designs/saimaa_demod_wide.json --mutants tests/checks/capture/unmoved_wide.txt
 
 # HAND-OFF VIEWS
 # The committed base views are the good set; each bad set is a copy with one view changed.
