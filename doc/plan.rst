@@ -770,6 +770,42 @@ starting utilization, die 23,671 um2), and has a flight stepping of its own.
 The macro area is the compact's, 6,691 um2 in 10 macros: 4 x 14.63 x 6.0,
 4 x 16.72 x 84.0 and 2 x 16.72 x 21.6 um.
 
+Memory and write path
+~~~~~~~~~~~~~~~~~~~~~
+
+The decoder reads banks b and b XOR 4 in the same cycle at the same word and
+nibble, so a pair of banks behaves as one 128-bit memory. The derivative's
+deinterleaver (``rtl/wide/deinterleaver.v``, with the wrapper
+``rtl/wide/sram_256x128.v`` and its clock gate) replaces the released one
+under the same module name, and its design description
+(``designs/saimaa_demod_wide.json``) lists it in place of the released
+deinterleaver and 256x64 wrapper. The top, the bank reader, the write queue,
+the frame pointers and every other file are the released ones, and the
+locked testbench runs on the derivative unchanged. The memory map, the write
+timing, the queue depth and the front-end latency are in the specification,
+section Wide-macro derivative. In short:
+
+- one read a step, of macro ``b[1:0]``, whose low and high halves feed the
+  bank reader's eight capture registers as before;
+- words at wp 0 to 7 are written whole, and words at wp 8 to 15 are merged
+  with the low half by a read-modify-write that takes at most six cycles at
+  the head of the queue, so the two entries never fill;
+- the frame's last word is always a merge, so a frame reaches the decoder two
+  cycles later than in the released levels (266 to 267 cycles against the
+  270-cycle bound).
+
+Power
+~~~~~
+
+Per frame the deinterleaver makes 152 macro accesses instead of 272: 128
+reads (one a step instead of two), 16 writes and 8 merge reads. At the
+workload's duty that saves about 0.6 mW of clock-pin power, and the four
+macros fewer leak 0.13 mW each, so the workload power should fall by about
+1.1 mW against the compact's. The power split of run s24 shows what the
+layout gives. The total SRAM power that the IR analysis takes is unchanged
+(4 x 3.0 mW for the 256x128 against 8 x 1.5 mW), so the IR drop should stay
+near the compact's 1.31%.
+
 Bank row
 ~~~~~~~~
 
