@@ -416,3 +416,33 @@ footprint:
   compact and 20.1 ps on its flight stepping (run s21).
 - The block must not be rotated by 90 degrees, as the base; mirrored copies
   are fine.
+
+Wide-macro derivative
+---------------------
+
+From release 4.0 the block also comes as the wide derivative
+(``views/wide/`` and, with its flight ECO, ``views/wide_flight/``). Its
+deinterleaver keeps the metrics in four ``fakeram_256x128`` in place of eight
+``fakeram_256x64``, so a slice has 10 SRAM macros instead of 14 (64 fewer on a
+16-slice chip) and four SRAM clock gates fewer. Ports, packets, function,
+clocks, modes, port budgets and targets are those of the released levels,
+and the frame latency is two cycles longer (266 to 267 cycles, within the
+270-cycle bound). Its outline is the compact's, a die of 171.234 x 138.240 um
+(core 165.834 x 132.840 um, 23,671 um2):
+
+- The pins stand exactly where the compact's do, held by the compact's pin
+  plan ``flow/pins_compact.lef``, so the derivative's abstract can replace
+  the compact's in a chip floorplan. Inside, the four macros stand in one row
+  on the south edge (run r19), and the decoder, the ACS array and the egress
+  lie north of them.
+- The supply pins are the M9 straps at the base's 21.6 um pitch. The block's
+  own static IR drop is 1.31% on the worse rail at the workload power, the
+  compact's figure, because the SRAM power that the analysis takes is the
+  same (4 x 3.0 mW for the 256x128).
+- Insertion delay at SS is at most 297.3 ps to every sink by the project's
+  check, and each SRAM's clock arrives between 235.5 and 256.7 ps (run r19).
+  The views check reads a smallest port margin of 31.8 ps on the derivative
+  and 26.8 ps on its flight stepping.
+- The workload power is 36.3 mW, 1.2 mW under the compact's, from 152 macro
+  accesses a frame instead of 272 and four macros fewer.
+- The block must not be rotated by 90 degrees; mirrored copies are fine.

@@ -52,7 +52,9 @@ def main():
         (f"SRAM clock-pin internal power, {len(macros)} macros", internal,
          f"{internal / len(macros):.2f} mW a macro at {clock['period_ns']:g} ns"),
         ("SRAM leakage and pin switching", leakage + switching, ""),
-        ("per-macro figures added by the analysis", added, "1.5, 1.0 and 0.4 mW a 256x64, 128x64 and 64x28"),
+        ("per-macro figures added by the analysis", added,
+         ", ".join(f"{per_macro[cell]:g} mW a {cell.split('_')[-1]}"
+                   for cell in sorted({entry[0] for entry in macros.values()}))),
         ("SRAMs together", sram, f"sign-off macro_power_mw {figures['macro_power_mw']:.2f}"),
         ("clock tree", figures["clock_power_mw"], ""),
         ("registers", figures["sequential_power_mw"], ""),
