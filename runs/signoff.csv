@@ -86,3 +86,38 @@ saimaa_demod_flight,setup_slack_ns,0.03648
 saimaa_demod_flight,synth_cells,36873
 saimaa_demod_flight,timed_endpoints,40414
 saimaa_demod_flight,wire_length_um,308494
+saimaa_demod_wide,bench_cycles,31923
+saimaa_demod_wide,bench_frame_latency_cycles,267
+saimaa_demod_wide,bench_hop_overhead_cycles,5
+saimaa_demod_wide,bench_symbol_cycles,4
+saimaa_demod_wide,cell_area_um2,7431.06
+saimaa_demod_wide,core_area_um2,22029.4
+saimaa_demod_wide,die_area_um2,23671.4
+saimaa_demod_wide,excepted_endpoints,184
+saimaa_demod_wide,exceptions,6
+saimaa_demod_wide,hold_slack_ns,0.009397
+saimaa_demod_wide,max_delays_ns,11.111
+saimaa_demod_wide,period_ns,1.111
+saimaa_demod_wide,power_mw,36.3411
+saimaa_demod_wide,setup_slack_ns,0.037722
+saimaa_demod_wide,synth_cells,36718
+saimaa_demod_wide,timed_endpoints,40592
+saimaa_demod_wide,wire_length_um,271168
+saimaa_demod_wide_flight,bench_cycles,31923
+saimaa_demod_wide_flight,bench_frame_latency_cycles,267
+saimaa_demod_wide_flight,bench_hop_overhead_cycles,5
+saimaa_demod_wide_flight,bench_symbol_cycles,4
+saimaa_demod_wide_flight,cell_area_um2,7432.96
+saimaa_demod_wide_flight,core_area_um2,22029.4
+saimaa_demod_wide_flight,die_area_um2,23671.4
+saimaa_demod_wide_flight,excepted_endpoints,184
+saimaa_demod_wide_flight,exceptions,6
+saimaa_demod_wide_flight,flight_changed_cells_pct,0.0543512
+saimaa_demod_wide_flight,hold_slack_ns,0.004521
+saimaa_demod_wide_flight,max_delays_ns,11.111
+saimaa_demod_wide_flight,period_ns,1.111
+saimaa_demod_wide_flight,power_mw,36.3447
+saimaa_demod_wide_flight,setup_slack_ns,0.037722
+saimaa_demod_wide_flight,synth_cells,36718
+saimaa_demod_wide_flight,timed_endpoints,40592
+saimaa_demod_wide_flight,wire_length_um,271256
