@@ -117,8 +117,27 @@ about 1.1 mW less than the compact):
 
 Against the compact (9.89, 17.43 and 10.24 mW) the clock pins give 0.58 mW,
 the leakage of four macros fewer 0.51 mW and the logic 0.13 mW, 1.22 mW in
-all. The banks' clock duty rises from 6.8% to 7.6% on half the macros,
-because one access now serves both banks of a step.
+all. Each 256x128 is clocked on 7.6% of cycles against a 256x64's 6.8%,
+because it also takes the writes of both halves and the merge reads, but
+there are half as many.
+
+The released levels
+-------------------
+
+A clean clone of commit 52ada4b, which holds every flow, constraint and
+script change of the derivative, built the five released levels (``make
+GRADE=base gds``, ``GRADE=compact gds``, ``GRADE=fast gds`` and both flight
+ECOs, at 8 threads). Every DEF, and the base's synthesized netlist, equals
+that of a clean rebuild of release 3.0's commit a92f37b byte for byte:
+
+.. code-block:: text
+
+   a2cf4815eb88aa3b...  saimaa_demod/5_final.def
+   33d7f1698447befc...  saimaa_demod_flight/5_final.def
+   74c8d2554d36e460...  saimaa_demod_fast/5_final.def
+   7ed60676f90b50cd...  saimaa_demod_compact/5_final.def
+   e82fe3bdd79a9c43...  saimaa_demod_compact_flight/5_final.def
+   583a927cadd696c7...  saimaa_demod/synth.v
 
 Not run here: the release run of release 4.0 (all seven levels from a clean
 checkout), which the record of this run prepares.
