@@ -383,6 +383,13 @@ Function runs of the sign-off command:
        19 of 20; 3 of 3 moved captures caught; CI 24 of 24 in 12.6 minutes
        in lanes (29.5 one after another)
      - ``s23_wide_rtl_checks.rst``
+   * - r20
+     - DRC coverage of the wide layouts: probed seeds, chosen after the
+       release draw, and their draws on both wide levels
+     - every draw passed; 90.30% of the wide's and 90.31% of the wide
+       flight stepping's signal wire in checked windows, 12 draws each, the
+       flight stepping on the wide's seeds
+     - ``r20_drc_coverage_wide.rst``
 
 The whole sign-off runs and their figures are in ``signoff.csv`` once a run
 has been recorded with ``--record``.
