@@ -102,7 +102,8 @@ Ports
 A word moves on a port at a rising clock edge where both valid and ready are
 high. ``out_valid``, ``out_last``, ``out_status`` and ``out_data`` hold their
 values while ``out_valid`` is high and ``out_ready`` is low. ``in_ready`` may
-fall while ``in_valid`` is high, and the word is then not taken.
+fall while ``in_valid`` is high, and the word is then not taken. ``in_valid``
+may fall before its word is taken.
 
 Ingress words
 -------------
@@ -231,8 +232,11 @@ in ``words_dropped``.
 ``frames_sent`` counts frames whose last word has left, and ``config_writes``
 counts accepted configuration words; both wrap. ``overrun_drops``, ``hops_cut``
 and ``words_dropped`` stop at 0xFFFF. All counters are cleared by reset only.
-The values are those of the cycle in which word 0 is loaded into the output
-register.
+The values are those of the cycle in which the egress takes word 0: the first
+cycle in which the previous packet's last word is shown with ``out_valid``
+high, or later if the request comes later or a frame goes first. It does not
+wait for ``out_ready``. The request stops waiting in that cycle, and
+``frames_sent`` there counts the frames whose last word left before it.
 
 Egress words
 ------------
@@ -364,10 +368,13 @@ before the output after stage 3:
 
 The common exponent f1 + f2 + f3 does not change the ranks and is dropped. The
 tone parts fit 16 signed bits. Tone q is at +q/8 cycles per channel sample,
-and terminals send it inside the channel's passband: at +q/64 cycles per input
-sample from the channel centre for q = 0 to 3 and at (q - 8)/64 for q = 4 to
-7. Tones placed at +q/64 for every q fall outside the passband for q > 4, and
-the next channel's tones land on the same bins.
+and terminals send it at +q/64 cycles per input sample from the channel centre
+for q = 0 to 3 and at (q - 8)/64 for q = 4 to 7. Tone 4, at -4/64, lies on the
+prototype's cutoff, half the bin spacing from the centre, where the filter
+passes it at about -6.1 dB (tone 3 at about -2.7 dB), and the next channel
+receives it on its own tone 4 at the same level. Tones placed at +q/64 for
+every q fall outside the passband for q > 4, and the next channel's tones land
+on the same bins.
 
 Tone energy and ranks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -413,13 +420,16 @@ the flag is set and the count is 3.
 
 - Hop start. The frame epoch e of a hop header sets the expected position
   ``(3 * e) mod 16`` of the first word of the hop for every channel of the
-  sub-band. If a channel's wp differs, or its previous hop wrote fewer than
-  three words (a cut hop), wp takes the expected value, and the flag is set
-  only if that value is 0. The count then restarts at 0. A stream of hops with
-  epochs 0, 1, 2, ... 15, 0, ... keeps the frames aligned, three frames in 16
-  hops. A cut hop always breaks the frame in progress, even where a later
-  epoch happens to match wp, because the words that it left out belong to
-  another part of the sent stream.
+  sub-band. A channel's pointer meets the hop start with its first metric of
+  the hop. A hop that gives the channel no complete two-symbol block (one cut
+  before its 68th data word) leaves wp, h, the flag, the count and the current
+  sub-band as they were. If a channel's wp differs, or its previous hop wrote
+  fewer than three words (a cut hop), wp takes the expected value, and the
+  flag is set only if that value is 0. The count then restarts at 0. A stream
+  of hops with epochs 0, 1, 2, ... 15, 0, ... keeps the frames aligned, three
+  frames in 16 hops. A cut hop that gave the channel metrics always breaks the
+  frame in progress, even where a later epoch happens to match wp, because the
+  words that it left out belong to another part of the sent stream.
 - Word write. A metric word of channel c goes to frame half h at position wp:
   metric position ``p = 16 * wp + nibble`` is stored in bank ``p[7:5]``, word
   address ``{c, h, p[4]}``, nibble ``p[3:0]``. If the frame in half h of channel c
@@ -492,7 +502,10 @@ Throughput and latency
 - The front end, from the hop's last data word leaving the ingress FIFO to the
   write of the last metric word of each channel of that hop, takes a fixed
   number of cycles L_fe(i) for the channel's kept-bin index i; the values are
-  in the plan.
+  in the plan. The metric words of every two-symbol block are written in
+  kept-bin index order 0, 4, 1, 5, 2, 6, 3, 7, leaving out the indices that B
+  does not keep, and frames that complete together join the ready queue in
+  that order.
 
 Back-pressure and overrun
 -------------------------

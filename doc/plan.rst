@@ -271,7 +271,10 @@ of cycles when the decoder is not reading the bank that the word goes to:
      - 50 + 16 (i - 4)
 
 The corner turn reads the last two-symbol block a channel slot at a time, 16
-cycles a slot, which gives the steps of 16. A word that meets a decoder read
+cycles a slot, which gives the steps of 16. The metric words of every
+two-symbol block are written in kept-bin index order 0, 4, 1, 5, 2, 6, 3, 7,
+leaving out the indices that B does not keep, and frames that complete
+together join the ready queue in that order. A word that meets a decoder read
 of its bank waits one or two cycles in the write queue. The FIFO adds at least
 three cycles from the ``fe_clk`` edge that takes a word to the core's read of
 it. The values were measured in the RTL simulation of the ``single_frame``
