@@ -31,8 +31,9 @@ Clocks and reset
   must run while ``core_rst_n`` is low and for 24 ``fe_clk`` cycles after,
   because the ``fe_clk`` side of the ingress FIFO is reset through a request
   and echo handshake and has no reset pin of its own.
-- ``core_rst_n`` is synchronous to ``core_clk``, active low, at least two
-  cycles long. It is registered twice just inside the north edge.
+- ``core_rst_n`` is synchronous to ``core_clk``, active low, at least ten
+  cycles long, and does not fall again until 24 ``fe_clk`` cycles after it
+  rose. It is registered twice just inside the north edge.
 
 Port timing
 -----------

@@ -532,14 +532,31 @@ Reset
 -----
 
 ``core_rst_n`` is the only reset. It is sampled by ``core_clk`` and must be low
-for at least two ``core_clk`` cycles. ``fe_clk`` must run while it is low and for
-24 ``fe_clk`` cycles after it rises, because the ``fe_clk`` side is reset by a
-request from the core side and answers with an echo of the request's phase.
+for at least ten ``core_clk`` cycles, so that ``in_ready`` is low before it
+rises. ``in_ready`` falls at most two ``core_clk`` and three ``fe_clk`` periods
+after the first ``core_clk`` edge that samples ``core_rst_n`` low (the second
+input register and the request register, then two synchronizer stages and the
+``in_ready`` register): 5.97 ns at 900 MHz and 5.75 ns at 1 GHz. A reset of
+seven cycles, 6.67 ns and 6.0 ns from that edge to its last low sample, would
+just cover the path, and ten leave three cycles for synchronizer resolution
+and clock skew.
+
+``fe_clk`` must run while ``core_rst_n`` is low and for 24 ``fe_clk`` cycles
+(30 ns) after it rises, because the ``fe_clk`` side is reset by a request from
+the core side and answers with an echo of the request's phase. The handshake
+ends and ``in_ready`` rises at most 11 ``core_clk`` and 12 ``fe_clk`` periods
+after ``core_rst_n`` rises, 27.2 ns at 900 MHz and 26.0 ns at 1 GHz: two
+``core_clk`` periods until the reset is released inside, three round trips of
+the phase bit of at most three periods of each clock, and three ``fe_clk``
+periods for the request's fall. A new reset must not start before those 24
+``fe_clk`` cycles have passed. A request that is dropped and raised again
+within the handshake can reach the ``fe_clk`` side as a short low pulse, which
+raises ``in_ready`` for a few cycles and then clears the words taken.
 
 - The ``core_clk`` side returns every register to its reset value: no hop open,
   frame pointers as above, ready queue empty, decoder idle, egress empty,
-  pending frequency words and counters 0. SRAM contents are kept but never used
-  before they are written again.
+  pending frequency words, the hop number and counters 0. SRAM contents are
+  kept but never used before they are written again.
 - The core side raises the reset request at once, with a request phase bit
   that differs from the phase that the ``fe_clk`` side last echoed. While the
   ``fe_clk`` side sees the request it holds its pointers at zero and
@@ -547,7 +564,7 @@ request from the core side and answers with an echo of the request's phase.
   reset the core side inverts its phase bit at each of the first two matches
   of echo and phase, drops the request at the third, and only then reads the
   FIFO. The ``fe_clk`` side raises ``in_ready`` when it sees the request
-  fall. Words in the FIFO when the reset starts are lost.
+  fall.
 - While the core reset lasts the phase bit keeps away from the echo, so an
   echo left from an earlier request cannot end the handshake. An ``fe_clk``
   side that starts from a random state can answer at its first two edges
@@ -558,9 +575,12 @@ request from the core side and answers with an echo of the request's phase.
   packet that was leaving is cut off.
 - If ``fe_clk`` starts late, the core side keeps requesting until it runs, and
   ``in_ready`` is undefined until the first ``fe_clk`` edge that sees the
-  request. The ingress must not send before it sees ``in_ready`` high.
-- The first transfer after reset is allowed in the first cycle in which
-  ``in_ready`` (ingress) or ``out_valid`` (egress) is high.
+  request.
+- ``in_valid`` may be high while ``in_ready`` is low. Words in the FIFO when
+  the reset starts are lost, and so are words taken after ``core_rst_n`` falls
+  and before ``in_ready`` falls, or after a late ``fe_clk`` start before
+  ``in_ready`` has been low. After the reset the first word moves on each port
+  at the first edge at which its valid and ready are both high.
 
 Wide-macro derivative
 ---------------------
