@@ -514,11 +514,40 @@ The front end never waits for the decoder. The decoder starts a frame only when
 the egress has room for it, so ``out_ready`` held low stops the decoder and
 frames gather in the ready queue. A frame is lost only by the overrun rule
 above, when its channel starts to overwrite it, and it is never sent mixed with
-another. With one sub-band hopping continuously, ``out_ready`` can be held low
-for 2,700 cycles before the first frame can be dropped; with the eight
-sub-bands in turn, 22,000 cycles. While ``out_ready`` stays high no frame is
-dropped, whatever the order of the hops, as long as the ingress keeps to its
-stated rate. The plan derives this bound.
+another. While ``out_ready`` stays high no frame is dropped, whatever the order
+of the hops, as long as the ingress keeps to its stated rate. The plan derives
+this bound.
+
+A stall of ``out_ready`` of at most the cycles below, starting at any time,
+drops no frame. The figures hold for a stream at the full ingress rate (a word
+at every ``fe_clk`` edge) in which one sub-band hops continuously with epochs
+0, 1, 2, ..., or the eight sub-bands hop in turn, each with its own epochs from
+0, with configuration words and status requests anywhere. They hold for the
+wide-macro derivative too, and the plan derives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - one sub-band, 900 MHz
+     - one sub-band, 1 GHz
+     - eight in turn, 900 MHz
+     - eight in turn, 1 GHz
+   * - 8
+     - 2,100
+     - 2,500
+     - 14,600
+     - 17,200
+   * - 7
+     - 2,300
+     - 2,600
+     - 15,700
+     - 18,300
+   * - 6
+     - 2,400
+     - 2,800
+     - 16,800
+     - 19,400
 
 FIFO
 ----

@@ -249,9 +249,117 @@ stand at most 14 older frames of S (two for each other channel), and at each of
 at most six hop starts of S one frame of another sub-band may be in progress.
 With a backlog the decoder ends a frame every 129 to 134 cycles
 (``repeat_hops`` run), so f has been read within 21 x 134 = 2,814 cycles of S's
-hops. In completion order f could wait behind every older frame of all
+hops. That run has no status traffic. A frame that reaches the egress while a
+status packet is being sent waits for at most the packet's four words, and
+frames go ahead of waiting requests, so with status packets on the egress the
+decoder ends a frame every 138 cycles at most. The bound then becomes
+21 x 138 = 2,898 cycles, still within the 3,240 cycles of S's hops at the
+stated rate. In completion order f could wait behind every older frame of all
 sub-bands, up to 63 of them, which is the case that the ``repeat_hops`` run
 shows.
+
+Stall bounds
+~~~~~~~~~~~~
+
+The interface states how long ``out_ready`` can stay low without a dropped
+frame for two steady streams at the full ingress rate, a word at every
+``fe_clk`` edge: one sub-band hopping continuously with epochs 0, 1, 2, ...,
+and the eight sub-bands in turn, each with its own epochs from 0. Other words
+in the stream (configuration, status requests, ignored headers) only lengthen
+the hops. We derive both bounds from the schedule of the RTL, in ``core_clk``
+cycles:
+
+- The word that completes a frame joins the ready queue at most 2 cycles after
+  it enters the write queue (9 in the wide derivative, where a merge, or the
+  second word of a pair, waits longer). With the decoder idle the frame starts
+  at most 3 cycles after it joins, because the pick is registered and a start
+  is withheld while a word reaches the head of the write queue.
+- With a backlog a frame starts at most 138 cycles after the one before it
+  (section Ready queue order).
+- A frame's last word enters the egress output stage 260 cycles after its
+  start, or 264 behind a status packet. The decoder starts a frame only while
+  it holds fewer than two frames whose last word has not entered the output
+  stage. Let frame m be the first such frame when a stall of T cycles begins.
+  The decoder can still start frame m + 1, and it starts frame m + 2 at most
+  T + 270 cycles after frame m. The stall begins at most 264 cycles after
+  frame m's start, and after the stall the output stage drains and the credit
+  returns within 6 cycles, or within 10 where a status packet stands in the
+  output stage ahead of frame m, in which case the stall began by cycle 260 of
+  frame m.
+- A frame is safe once 128 cycles have passed since its start, because a word
+  that meets its last pair of reads, or comes later, leaves it whole.
+
+One sub-band. Its channels complete their frames together, in bursts of B
+frames with the first, second and third metric words of the hops with epochs
+5, 10 and 15. The completing words enter the write queue within
+d = 52 cycles of each other at B = 8 and 48 at B = 6 and 7 (the spread of
+L_fe over the kept indices), and the frames join in that order, which is also
+the order in which the decoder takes them. A frame is overwritten by its
+channel's 17th word after the completing one. The shortest span between the
+two is from the 196th data word of an epoch-5 hop to the 512th of the
+epoch-10 hop, 2,881 ingress words (five hops of 513 and 316 more) or 3,601 ns. Less one cycle for the FIFO
+crossing, that is W = 3,240 cycles at 900 MHz and 3,600 at 1 GHz. The
+remaining differences of the front-end schedule only lengthen the span.
+
+Let the burst's first completing word enter the write queue at cycle a, with
+the decoder idle, as it is in this stream once the previous burst has been
+served. Frame m then starts by a + 5 + 138 m, and frame k, for k >= m + 2, by
+a + 275 + T + 138 (k - 2). The last frame, k = B - 1, is overwritten no earlier
+than a + d + W, so no frame is lost while
+
+.. code-block:: text
+
+   T <= W + d - 403 - 138 (B - 3)
+
+with 410 in place of 403 for the wide derivative. Frames taken before
+frame m + 2 start earlier and meet the same bound with room to spare.
+
+Eight sub-bands in turn. The round of epoch-5 hops completes eight bursts, 513
+ingress words apart. At 129 cycles a frame or more the decoder serves fewer
+than five frames in a hop (577 cycles at 900 MHz, 641 at 1 GHz), so the 8B
+frames form one backlog that starts with the first burst. The earliest
+overwrite among them is that of the first sub-band's frames, with its
+epoch-10 hop 40 hops later: 20,836 ingress words (40 hops of 513 and 316
+more), W8 = 23,441 cycles at
+900 MHz and 26,044 at 1 GHz. We require every frame of the round to start 128
+cycles before that first overwrite, whatever the order in which the ready
+queue hands them out:
+
+.. code-block:: text
+
+   T <= W8 - 403 - 138 (8B - 3)
+
+again with 410 for the wide derivative. The rounds of epochs 10 and 15 have
+about 4,000 more cycles. The bound does not count that each sub-band's frames
+go first during its own hops, so the stall that really drops a frame is
+longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B
+     - one sub-band, 900 MHz
+     - one sub-band, 1 GHz
+     - eight in turn, 900 MHz
+     - eight in turn, 1 GHz
+   * - 8
+     - 2,192
+     - 2,552
+     - 14,613
+     - 17,216
+   * - 7
+     - 2,326
+     - 2,686
+     - 15,717
+     - 18,320
+   * - 6
+     - 2,464
+     - 2,824
+     - 16,821
+     - 19,424
+
+The figures are those of the wide derivative, which are the smaller. The
+interface states them rounded down to hundreds.
 
 Front-end latency
 ~~~~~~~~~~~~~~~~~

@@ -731,8 +731,9 @@ What is not checked
   words for a channel number of 8B or more are never sent.
 - Counters never reach their limit of 0xFFFF, and ``frames_sent`` and
   ``config_writes`` never wrap.
-- The times to the first drop (2,700 cycles with one sub-band, 22,000 in turn)
-  are not measured.
+- The stall bounds of the interface (2,100 cycles with one sub-band and 14,600
+  with the eight in turn, at B = 8 and 900 MHz) are derived in the plan and
+  not measured by the testbench.
 - Frames leave the ready queue by overrun from the head and from three other
   depths only (about 40, 96 and 111 frames behind the head in the overrun
   run), so the removal match of most entries is seen only to miss. The
