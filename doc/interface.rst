@@ -261,10 +261,13 @@ with ``out_status`` low and ``out_last`` on word 3:
 Bit d[i] sits at bit ``i - 32k + 6`` of word k for k > 0, and at bit i of word 0.
 
 Frames and status packets are never interleaved. The egress picks the next
-packet only when the previous one has left; if a frame and a status packet are
-both waiting, the frame goes first. Frames leave in the order in which the
-decoder takes them from the ready queue (see Frames and deinterleaving), so the
-frames of one channel leave in the order in which they completed.
+packet in the first cycle in which the previous packet's last word is shown with
+``out_valid`` high, without waiting for ``out_ready``, or later when nothing is
+waiting then; if a frame that the decoder has finished and a status request are
+both waiting at that moment, the frame goes first. Frames leave in the order in
+which the decoder takes them from the ready queue (see Frames and
+deinterleaving), so the frames of one channel leave in the order in which they
+completed.
 
 Signal processing
 -----------------
